@@ -1,0 +1,442 @@
+Matsumoto-MSU plan
+==================
+
+Matsumoto-MSU is the modular squaring unit of a verifiable-delay-function
+evaluator. It squares a value repeatedly modulo a fixed odd modulus M below
+2^1024, one squaring in at most 100 cycles of a 1.11 GHz core clock on ASAP7.
+It is built as sixteen copies of one hard tile, ``msu_tile``, in a single
+column under a control top, ``msu``. The evaluator chip places 24 units, so
+area is the main cost after the clock. This page is the specification: the
+arithmetic with its bounds, the pass pipeline, the blocks, the floorplan and
+the clocking. The ports and registers are in the interface page.
+
+Arithmetic
+----------
+
+Value form
+~~~~~~~~~~
+
+A value X is held as 48 coefficients x0 to x47 at a spacing of 22 bits, each
+stored in 23 bits:
+
+    X = sum of xj * 2^(22j),  0 <= xj < 2^23.
+
+No carry crosses a coefficient. The whole value takes 1,104 bits. The
+operand bits per pass, ``BITS_PER_PASS`` = b, is 22, so each pass takes one
+coefficient of the operand. This is the only value that the RTL builds.
+
+Passes
+~~~~~~
+
+A squaring runs 48 passes, most significant coefficient first. Pass p uses
+the digit d = x(47-p) and computes
+
+    Z(p) = 2^22 * Y(p-1) + d * X + 2^22 * F(O(p-1)),
+
+where Y is the accumulator, O is the overflow and F(O) is the sum of the
+table entries Tk = 2^(1056+k) mod M for the set bits k of O. Y(-1) and
+O(-1) are zero. Z(p) is split into Y(p), which the slices keep, and O(p),
+which the top keeps, so that Z(p) = Y(p) + 2^1056 * O(p). Since
+2^1056 * O is congruent to F(O), Z(p) is congruent to 2^22 * Z(p-1) + d * X,
+and after pass 47, Z(47) is congruent to X^2 mod M.
+
+Slices and rows
+~~~~~~~~~~~~~~~
+
+Slice j (weight 2^(22j)) keeps the accumulator as two rows Rj of 22 bits and
+its overlap Vj, two rows of 6 bits at weight 2^(22j+22). The product of slice
+j, Pj = d * xj, is kept as two rows of 46 bits. Bits 0 to 21 of each product
+row stay in slice j, and bits 22 to 45 (the spill) go to slice j+1.
+
+In a pass, the tree of slice j adds these rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - rows
+     - columns
+     - from
+   * - shifted accumulator R(j-1)
+     - 2
+     - 0 to 21
+     - slice j-1
+   * - overlap V(j-2)
+     - 2
+     - 0 to 5
+     - slice j-2
+   * - own product, bits 0 to 21
+     - 2
+     - 0 to 21
+     - slice j
+   * - product spill, bits 22 to 45 of P(j-1)
+     - 2
+     - 0 to 23
+     - slice j-1
+   * - fold, bit k of O AND table slice j of entry k
+     - 26
+     - 0 to 21
+     - slice j
+
+The tree is closed: it reduces its rows to two rows 28 columns wide.
+Columns 0 to 21 become Rj and columns 22 to 27 become Vj, which joins the
+tree of slice j+2 in the next pass, where its weight lands after the shift.
+No carry leaves a slice within a cycle. In pass 0 the shifted accumulator and
+the overlap inputs are forced to zero.
+
+The rows that reach 2^1056 after the shift are R47, V46, V47 and the spill
+of slice 47. The top sums them into the next overflow:
+
+    O(p) = R47(p-1) + V46(p-1) + 2^22 * V47(p-1) + spill47(p),
+
+with the first three terms zero in pass 0.
+
+Bounds
+~~~~~~
+
+Every bound below holds for any split of a sum into two rows, because a
+carry-save row is never negative. Units are 2^22 at the slice's own weight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bound
+     - width
+   * - product Pj = d * xj
+     - below (2^23 - 1)^2 < 2^46
+     - 2 rows of 46 bits
+   * - spill of Pj
+     - below 4 units
+     - 2 rows of 24 bits
+   * - tree sum of slice j
+     - 2 + 0.00001 + 2 + 4 + 26 = 34 units, below 2^28
+     - 28 columns
+   * - overlap Vj (sum of both rows)
+     - at most 34
+     - 2 rows of 6 bits
+   * - tree sum of slice 47
+     - 8 units, since table slice 47 is below 2^12
+     - 28 columns
+   * - overlap V47
+     - at most 8
+     - 2 rows of 6 bits
+   * - overflow O
+     - 2 + 0.00001 + 8 + 4 = 14 units of 2^22, below 2^26
+     - 26 bits
+
+Table slice 47 holds bits 1012 to 1033 of Tk, and Tk < M < 2^1024, so it is
+below 2^12 and 26 such rows add less than 2^17. This is why the overflow
+fits in 26 bits and the table has b + 4 = 26 entries. The model asserts
+each bound.
+
+Final step
+~~~~~~~~~~
+
+After pass 47, Z(47) = Y(47) + 2^1056 * O(47) still has to be brought into
+48 coefficients of 23 bits. The table sits beside the slice that needs it for
+the shifted fold, one slice above the one that an unshifted fold would use.
+The final step therefore runs one more pass with digit 0. That pass computes
+2^22 * Z(47) in the same hardware, with slice 0 left empty, and the result is
+read back one slice lower during conversion.
+
+The pass with digit 0 gives Y(48) and
+
+    O(48) = R47(47) + V46(47) + 2^22 * V47(47) <= 10 * 2^22 + 32.
+
+The top computes O(48) one cycle early, from the registered rows, and splits
+it into e = O(48) >> 22 (at most 10, 4 bits) and its low 22 bits L. Then
+
+    Z(47) = Y(48) / 2^22 + 2^1034 * L + 2^1056 * e,
+
+and e is folded during conversion with table entries 0 to 3, which are
+already in the right slices.
+
+Conversion
+~~~~~~~~~~
+
+Slice j (1 to 47) forms the sum for coefficient j-1:
+
+    c(j-1) = Rj(48) + V(j-1)(48) + sum over k < 4 of ek * table slice j of entry k,
+
+which is at most 6 * 2^22 + 28. The sum for coefficient 47 is
+c47 = L + V47(48), at most 2^22 + 1, and is formed in the top. Then
+
+    x(j-1) = (c(j-1) mod 2^22) + (c(j-2) >> 22),
+
+with the carry c(j-2) >> 22 at most 6 (3 bits), and x47 = c47 + (c46 >> 22).
+So every coefficient is at most 2^22 + 6 and x47 at most 2^22 + 7, below
+2^23, and nothing is left at or above 2^1056 but bit 22 of x47. Slice 0 is
+empty after the pass with digit 0, because all its inputs are zero: there is
+nothing above tile 0 and table slice 0 is 0.
+
+The result X is congruent to the square, and X < 2^1057. The model checks
+it against a direct modular square, on random moduli and values and on
+M = 2^1023 + 1, M = 2^1024 - 1 and all-ones coefficients, with the rows
+split at random and at both extremes. Its peaks over that run are listed
+under Sizes.
+
+Pass pipeline
+-------------
+
+A pass takes two core cycles, F and A. In F the tiles multiply, and the top
+broadcasts the overflow. In A the tiles accumulate, and the top sums the next
+overflow and broadcasts the next digit. Each tile registers the pass control
+that it receives, so the top drives every control bit one cycle ahead of the
+cycle in which the tiles act on it.
+
+.. list-table:: One squaring, as the tiles see it
+   :header-rows: 1
+
+   * - cycle
+     - tiles
+     - top
+   * - B
+     - digit copy loads x47, operand chain shifts
+     - checkpoint takes the digit register
+   * - 2p (F), p = 0 to 47
+     - P = d * X registered, overflow copy loads O
+     - digit register loads the operand chain head
+   * - 2p+1 (A)
+     - trees registered into R and V, digit copy loads, operand chain shifts
+     - O registered, checkpoint takes the digit register (p < 47)
+   * - 96
+     - P = 0 registered, overflow copy loads O(47)
+     - O(48) summed with the spill masked; O takes e, L takes the low bits
+   * - 97
+     - trees registered (fold of O(47)), overflow copy loads e
+     - O broadcast
+   * - 98
+     - conversion into the value and the operand copy
+     - x47 summed, sent to tile 15 and loaded into the digit register; O cleared
+
+B of the next squaring follows 98, so a squaring takes exactly 100 cycles, the
+bound 2 * 1056 / 22 + 4. The digit for pass 48 is 0 because the operand chain
+has shifted in zeros from above tile 0 by then. A run starts with one cycle
+that loads the operand copy from the value and one that loads the digit
+register from the chain head, in place of cycle 98.
+
+The drain after the last squaring runs B and 48 shift passes with the
+arithmetic stopped, so that the result streams through the digit register
+into the checkpoint register.
+
+Tile
+----
+
+Each tile holds slices 3t to 3t+2, with slice 0 at the north. Every transfer
+between slices and tiles is flop to flop except the broadcasts, which pass
+north through every tile.
+
+.. list-table:: Registers of one slice
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads
+   * - value x
+     - 23
+     - in conversion, or by a setup write to its coefficient
+   * - operand copy
+     - 23
+     - shift from the slice above, or from the value (run start) or the conversion
+   * - product P
+     - 2 x 46
+     - in F cycles
+   * - accumulator R
+     - 2 x 22
+     - in A cycles
+   * - overlap V
+     - 2 x 6
+     - in A cycles
+   * - table slice
+     - 26 x 22
+     - by a setup write to its entry
+
+Each tile also has the overflow copy (26 bits), the digit copy (23), the
+registered pass control (8) and the registered setup bus (35). Each register
+with an enable has its own clock gate, whose test enable is ``scan_en``.
+
+.. list-table:: Pass control bits, registered in each tile
+   :header-rows: 1
+
+   * - bit
+     - name
+     - action at the end of the cycle
+   * - 0
+     - product
+     - P takes the product of the digit copy and the value
+   * - 1
+     - accumulate
+     - R and V take the tree outputs
+   * - 2
+     - first
+     - shifted accumulator and overlap inputs forced to zero
+   * - 3
+     - overflow load
+     - overflow copy takes the overflow bus
+   * - 4
+     - digit load
+     - digit copy takes the digit bus
+   * - 5
+     - shift
+     - operand copy takes the operand copy of the slice above
+   * - 6
+     - operand load
+     - operand copy takes the value, or the conversion result with bit 7
+   * - 7
+     - convert
+     - value takes the conversion result
+
+Conversion in slice j forms c(j-1) from its own R, V(j-1) from the slice
+above and the fold rows of entries 0 to 3 (the overflow copy then holds e),
+keeps the carry c(j-1) >> 22 for the slice below, and sends
+x(j-1) = (c(j-1) mod 2^22) + (carry from the slice above) north to the value
+register of slice j-1. The value register of slice 2 takes the conversion bus
+from below, which the top drives with x47 in tile 15.
+
+The setup bus carries a strobe, a target, a distance and 23 bits of data.
+The distance is 47 - j for coefficient j. Each tile registers the bus; if the
+registered distance is below 3, it writes slice 2 - distance, and otherwise
+it passes the bus north with the distance less 3.
+
+Tile edges
+~~~~~~~~~~
+
+Every southbound bus enters on the north edge and leaves on the south edge at
+the same x, and every northbound bus does the reverse. Pins are on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - direction
+     - bits
+     - contents
+   * - ``operand``
+     - south
+     - 23
+     - operand copy of slice 2
+   * - ``acc``
+     - south
+     - 44
+     - R of slice 2, row 1 in bits 43:22
+   * - ``overlap``
+     - south
+     - 24
+     - V of slice 2 in bits 23:12, V of slice 1 in bits 11:0, row 1 high in each
+   * - ``spill``
+     - south
+     - 48
+     - bits 45:22 of the P rows of slice 2, row 1 in bits 47:24
+   * - ``carry``
+     - south
+     - 3
+     - conversion carry of slice 2
+   * - ``scan``
+     - south
+     - 8
+     - scan chains
+   * - ``overflow``
+     - north
+     - 26
+     - overflow broadcast
+   * - ``digit``
+     - north
+     - 23
+     - digit broadcast
+   * - ``setup``
+     - north
+     - 35
+     - strobe (34), target (33:29), distance (28:23), data (22:0)
+   * - ``control``
+     - north
+     - 8
+     - pass control
+   * - ``convert``
+     - north
+     - 23
+     - conversion result for slice 2 of the tile above
+   * - ``scan_en``, ``test_mode``
+     - north
+     - 1, 1
+     - test controls
+
+A southbound bus is named ``NAME_in`` on the north edge and ``NAME_out`` on
+the south edge; a northbound bus is ``NAME_in`` on the south edge and
+``NAME_out`` on the north edge. The tile's ``clk`` pin is at the centre of
+its south edge. Above tile 0 the southbound inputs are tied to zero, and
+``scan_in`` of the unit enters there.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - clock
+     - contents
+   * - sequencer
+     - core_clk
+     - run, squaring and pass counters, checkpoint schedule, stall, pass control
+   * - overflow
+     - core_clk
+     - overflow adder and register, the final split, the x47 adder
+   * - digit
+     - core_clk
+     - digit register, from the operand chain head or from x47
+   * - setup
+     - core_clk
+     - setup bus driver, pending-write counter
+   * - checkpoint
+     - core_clk
+     - 1,104-bit register, fill from the digit register, conversion to binary
+   * - AXI slave
+     - axi_clk
+     - AXI4-Lite protocol, register file, interrupt status
+   * - clock divider
+     - core_clk
+     - clock gate for axi_clk behind a wrapper
+
+The checkpoint register fills one coefficient at a time, most significant
+first, so that after 48 fills field j holds xj. Conversion then walks from
+field 0 up, adding the carry, keeping 22 bits in each field except the last,
+which keeps 23. The binary bit i is then bit i mod 22 of field i / 22, up to
+bit 1056.
+
+Events pass between the AXI slave and the core logic as toggles, and levels
+are sampled directly. Both clocks share one tree and their edges coincide, so
+every such path is a timed path of one core cycle.
+
+Sizes
+-----
+
+.. list-table:: Model peaks over the self-test
+   :header-rows: 1
+
+   * - quantity
+     - peak seen
+     - bound
+   * - tree sum
+     - 121,634,791
+     - below 2^28 = 268,435,456
+   * - overlap
+     - 28
+     - 34
+   * - overlap of slice 47
+     - 6
+     - 8
+   * - overflow
+     - 45,438,988
+     - below 2^26 = 67,108,864
+   * - final fold index e
+     - 6
+     - 10
+   * - conversion carry
+     - 3
+     - 6
+   * - coefficient 47 after conversion
+     - 4,149,943
+     - 2^22 + 7 = 4,194,311
+
+These come from ``python3 model/msu_model.py --self-test 6``.
