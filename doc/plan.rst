@@ -401,8 +401,8 @@ Top
 The checkpoint register fills one coefficient at a time, most significant
 first, so that after 48 fills field j holds xj. Conversion then walks from
 field 0 up, adding the carry, keeping 22 bits in each field except the last,
-which keeps 23. The binary bit i is then bit i mod 22 of field i / 22, up to
-bit 1056.
+which keeps 23. Binary bit i below 1034 is then bit i mod 22 of field i / 22,
+and bits 1034 to 1056 are bits 0 to 22 of field 47.
 
 Events pass between the AXI slave and the core logic as toggles, and levels
 are sampled directly. Both clocks share one tree and their edges coincide, so

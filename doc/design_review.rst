@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. The
+table keeps each fault that they could show, its fix and the test or run
+that covers it. Rows R1 to R9 come from the first review of the plan, rows
+S1 and S2 from a second one. A row whose cover is still to run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A slice tree of 34 rows sends about 30 carries out of column 21 within cycle A, and at slice 2 they cross the tile edge, about 100 ps outside any budget.
+     - serious
+     - Each slice tree is closed at 28 columns and columns 22 to 27 are registered as the overlap, which joins slice j+2 in the next pass. Every transfer between slices and tiles is flop to flop.
+     - The model asserts every row width (Arithmetic, Bounds). The tile's timing view is to show no arc from a southbound input to a southbound output.
+   * - R2
+     - A carry worth 2^1056 leaves slice 47 within cycle A and is lost; after the final fold coefficient 47 can reach 10,485,757, above 2^23 - 1.
+     - serious
+     - The top sums R47, V46, V47 and the spill of slice 47 into the overflow. The final step is a pass with digit 0, its overflow is split into a 4-bit index folded in conversion and a 22-bit low part that becomes coefficient 47, which is then at most 2^22 + 7.
+     - Model self-test on M = 2^1023 + 1, M = 2^1024 - 1, all-ones coefficients and random moduli; bench runs extreme and long.
+   * - R3
+     - Loading the digit register from the operand chain head after conversion makes a squaring 101 cycles.
+     - serious
+     - The top forms x47 itself in the conversion cycle and loads it into the digit register and into tile 15.
+     - Bench run workload prints cycles_per_squaring.
+   * - R4
+     - With a divider toggle that reset does not set, axi_clk may rise on the core edges where the fabric's clock does not, and AWADDR is sampled 900 ps early.
+     - serious
+     - Replaced by S1: the phase enters at the port ``axi_clk_en``, so no toggle exists.
+     - Bench runs reset, in both phases of axi_clk_en, with inputs that are junk for the first 1,080 ps of each axi cycle.
+   * - R5
+     - A handshake completes at the first axi_clk edge of reset, and the write and its response are lost.
+     - minor
+     - The slave registers rst_n and drives its ready outputs low from that register. The interface specifies the outcome of a handshake at that edge and requires the fabric to keep VALID low during reset.
+     - Bench runs reset, with an access in the first axi cycle after reset.
+   * - R6
+     - The unshifted final fold needs table slices one slice away, 572 bits north at every tile edge.
+     - minor
+     - No unshifted fold is done. The pass with digit 0 folds with the table where it lies, and conversion reads each slice one slice lower, so only 23 conversion bits go north at a tile edge, plus x47 from the top into tile 15.
+     - Tile pin list against the tile edge table; the directed cases of R2.
+   * - R7
+     - With FAx1 mapping the accumulate path is 944 to 1,091 ps, and only SLVT 4:2 compressors from XOR2xp5 fit, which the default dont-use list bars.
+     - minor
+     - Compressors are written as XOR and majority, the xp cells are allowed, and the tile outline is derived from the first synthesis.
+     - Placed timing at SS with scan flops, clock gates and derates; SLVT share of each level.
+   * - R8
+     - The broadcast with LVT repeaters reaches 908 to 959 ps, and clock-gate enables from the raw pass control 875 to 925 ps.
+     - minor
+     - SLVT repeaters of BUFx12f class, the top's broadcast registers clocked early, and pass control registered in each tile.
+     - Placed and routed timing at SS and FF, flat across the hierarchy. Routed timing is still to run.
+   * - R9
+     - Folding both overflow rows adds 26 broadcast bits and a ninth tree level to fix a path that has slack.
+     - minor
+     - Removed from the plan. The fallback is stronger repeaters, then a buffered tree in the channels.
+     - No test; the plan no longer names it.
+   * - S1
+     - The unit and the fabric each take the axi_clk phase from reset release. One more reset flop on the way to the unit puts its axi_clk edges 900 ps after the fabric's, and timing on both sides still passes.
+     - serious
+     - The port ``axi_clk_en`` carries the fabric's phase, on core_clk with 405 ps inside the unit, and drives the divider's clock gate directly.
+     - Bench runs reset in both phases; the port budget in the constraints.
+   * - S2
+     - With a two-cycle reset the AXI registers see reset on one core edge only, 900 ps after the reset register falls, while axi_clk paths are timed at 1,800 ps.
+     - serious
+     - The divider follows ``axi_clk_en`` during reset too, so every AXI register path is a true axi_clk path of 1,800 ps. The minimum reset is four core edges, which gives two axi_clk edges.
+     - Bench runs reset at the minimum length, in both phases.
