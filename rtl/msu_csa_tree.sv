@@ -43,7 +43,7 @@ module msu_csa_tree #(
       localparam int GROUPS = rows_after(level - 1) / 3;
       localparam int REST = rows_after(level - 1) % 3;
 
-      // full adders on each group of three rows, carries one column up
+      // add each group of three rows, carries one column up
       for (genvar group = 0; group < GROUPS; group++) begin : adder
         logic [WIDTH-1:0] a;
         logic [WIDTH-1:0] b;

@@ -38,7 +38,7 @@ module msu_slice
   logic product_clk;
   logic acc_clk;
 
-  // value register
+  // load the value from conversion or setup
   msu_clock_gate u_value_gate (
     .clk(clk),
     .enable(control[CTRL_CONVERT] | value_write),
@@ -50,7 +50,7 @@ module msu_slice
     value <= control[CTRL_CONVERT] ? convert_below : setup_data;
   end
 
-  // operand copy
+  // shift or load the operand copy
   msu_clock_gate u_operand_gate (
     .clk(clk),
     .enable(control[CTRL_SHIFT] | control[CTRL_OPERAND_LOAD]),
@@ -68,7 +68,7 @@ module msu_slice
     end
   end
 
-  // product of the digit copy and the value
+  // multiply the digit copy by the value
   msu_product_tree u_product_tree (
     .digit(digit),
     .value(value),
@@ -86,7 +86,7 @@ module msu_slice
     product <= product_next;
   end
 
-  // accumulator and overlap from the closed tree
+  // accumulate into the rows and the overlap
   msu_accumulate_tree u_accumulate_tree (
     .first(control[CTRL_FIRST]),
     .acc_above(acc_above),
@@ -111,7 +111,7 @@ module msu_slice
     overlap <= overlap_next;
   end
 
-  // table slice, one gate per entry
+  // write the table slice, one gate per entry
   for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : table_entry
     logic             entry_clk;
     logic [DIGIT-1:0] entry_value;
@@ -130,7 +130,7 @@ module msu_slice
     assign entries[entry] = entry_value;
   end
 
-  // conversion into the coefficient one slice up
+  // convert into the coefficient one slice up
   msu_conversion u_conversion (
     .acc(acc),
     .overlap_above(overlap_above),
@@ -141,7 +141,7 @@ module msu_slice
     .result(convert)
   );
 
-  // spill rows for the slice below
+  // send the spill rows to the slice below
   assign spill[0] = product[0][PRODUCT_BITS-1:DIGIT];
   assign spill[1] = product[1][PRODUCT_BITS-1:DIGIT];
 

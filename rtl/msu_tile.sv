@@ -70,7 +70,7 @@ module msu_tile
     setup_q <= setup_in;
   end
 
-  // overflow copy
+  // load the overflow copy
   msu_clock_gate u_overflow_gate (
     .clk(clk),
     .enable(control_q[CTRL_OVERFLOW_LOAD]),
@@ -82,7 +82,7 @@ module msu_tile
     overflow <= overflow_in;
   end
 
-  // digit copy
+  // load the digit copy
   msu_clock_gate u_digit_gate (
     .clk(clk),
     .enable(control_q[CTRL_DIGIT_LOAD]),
@@ -101,6 +101,7 @@ module msu_tile
   assign setup_data = setup_q[COEFF_BITS-1:0];
   assign setup_local = setup_strobe && setup_distance < DISTANCE_BITS'(SLICES);
 
+  // select the slice and the entry of a local write
   for (genvar s = 0; s < SLICES; s++) begin : select
     logic slice_write;
     assign slice_write = setup_local && setup_distance == DISTANCE_BITS'(SLICES - 1 - s);
@@ -138,7 +139,7 @@ module msu_tile
   assign carry_above[1] = carry[0];
   assign carry_above[2] = carry[1];
 
-  // conversion results move one slice north
+  // move the conversion results one slice north
   assign convert_below[0] = convert[1];
   assign convert_below[1] = convert[2];
   assign convert_below[2] = convert_in;
@@ -169,7 +170,7 @@ module msu_tile
     );
   end
 
-  // southbound outputs of slice 2
+  // drive the south edge from slice 2
   assign operand_out = operand[2];
   assign acc_out = acc[2];
   assign spill_out = spill[2];
@@ -177,14 +178,14 @@ module msu_tile
   assign carry_out = carry[2];
   assign convert_out = convert[0];
 
-  // northbound feed-throughs
+  // feed the northbound buses through
   assign overflow_out = overflow_in;
   assign digit_out = digit_in;
   assign control_out = control_in;
   assign scan_en_out = scan_en_in;
   assign test_mode_out = test_mode_in;
 
-  // scan chains are stitched in the layout
+  // tie off the scan outputs, the layout stitches the chains
   assign scan_out = '0;
 
 endmodule
