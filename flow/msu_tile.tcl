@@ -1,0 +1,49 @@
+# Tile settings
+
+set sdc constraints/msu_tile_func.sdc
+set vts {L SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set macro_lefs {}
+set macro_libs {SS {} FF {} TT {}}
+
+# floorplan
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set utilization 0.72
+set width_per_height 5.0
+set row_margin 1
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set clock_layers M4-M6
+
+# edge buses, as the plan lists them
+set southbound {operand acc overlap spill carry scan}
+set northbound {overflow digit setup control convert scan_en test_mode}
+set pin_layer M5
+set pin_length 0.288
+set pin_pitch_tracks 2
+
+# power straps
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# scan
+set scan_chains 8
+set scan_enable_port scan_en_in
+set scan_leaf_fanout 24
+set scan_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_strip_buffer BUFx8_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set place_density 0.80
+
+# reports
+set report_paths {
+  "accumulate tree" {-to [get_pins {*u_slice.acc*/D *u_slice.overlap*/D}]}
+  "product tree" {-to [get_pins {*u_slice.product*/D}]}
+  "broadcast feed-through" {-from [get_ports {overflow_in* digit_in* control_in*}] -to [get_ports {overflow_out* digit_out* control_out*}] -unconstrained}
+}

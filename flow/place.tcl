@@ -1,0 +1,22 @@
+# Timing-driven placement and repair
+
+source flow/setup.tcl
+open_stage 6_scan_stitch
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# Place again for timing from the first placement
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+
+# Repair slew, load and fanout, then setup
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 7_place
+write_def $build/7_place.def

@@ -1,0 +1,42 @@
+# Scan flop swap
+
+source flow/setup.tcl
+read_db $build/3_pdn.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set enable [[$block findBTerm $scan_enable_port] getNet]
+
+# Swap each DFFHQN for the SDFH of the same drive and put it on scan enable.
+# The masters differ in pins, so swapMaster refuses them and the flop is made anew.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQN(x\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFH${drive}_$vt]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $enable
+  incr swapped
+}
+
+# Leave no plain flop behind
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![string match SDFH* [[$inst getMaster] getName]] &&
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    puts "not a scan flop: [$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+puts "$swapped flops swapped to scan flops"
+connect_supplies
+
+save_stage 4_scan_swap

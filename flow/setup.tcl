@@ -1,0 +1,68 @@
+# Flow setup
+
+set design $::env(DESIGN)
+set build build/$design
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$design.tcl
+
+set_thread_count 8
+suppress_message STA 1212
+
+# Read the technology, cells and the slow corner
+proc read_kit {} {
+  global platform vts
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  read_corner SS
+}
+
+proc read_corner {corner} {
+  global platform vts
+  set vt_names {L LVT R RVT SL SLVT}
+  foreach vt $vts {
+    set tag [dict get $vt_names $vt]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_$date.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  foreach lib [dict get $::macro_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+# Open a saved stage, with cells and timing
+proc open_stage {stage} {
+  global build platform
+  read_db $build/$stage.odb
+  read_corner SS
+  read_sdc $::sdc
+  source $platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+# Join every supply pin, new cells too
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  puts "saved $build/$stage.odb"
+}
+
+proc um {dbu} {
+  return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
