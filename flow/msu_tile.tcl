@@ -32,11 +32,13 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # scan
 set scan_chains 8
+proc chain_head {chain} {
+  port_net "scan_in\[$chain\]"
+}
 set scan_enable_port scan_en_in
 set scan_leaf_fanout 24
 set scan_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_strip_buffer BUFx8_ASAP7_75t_L
-set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.80

@@ -14,6 +14,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Stitch the chains again by the final places, since repair isolated scan inputs behind buffers
+# and cells have moved, then mend setup by sizing alone to keep the chains as they are
+source flow/scan.tcl
+unstitch_chains
+stitch_chains $scan_chains
+estimate_parasitics -placement
+repair_timing -setup -sequence {size vt_swap}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

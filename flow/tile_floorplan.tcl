@@ -22,14 +22,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "netlist: %.1f um2 of cells, %d flops, %.1f um2 more after the scan swap" $cell_area $flops $scan_area]
 
-# Size the core on the row and M5 track grid
+# Size the core on the row and M5 track grid, with room for the taps and the scan enable tree
 set site_object [[lindex [$db getLibs] 0] findSite $site]
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
-set core_area [expr {($cell_area + $scan_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $width_per_height) / $row_height))}]
 set column_grid [expr {8 * $site_width}]
-set core_width [expr {ceil($core_area / ($rows * $row_height) / $column_grid) * $column_grid}]
+set tap_master [$db findMaster $tap_cell]
+set tap_area [expr {[um [$tap_master getWidth]] * $row_height}]
+set leaf_master [$db findMaster $scan_leaf_buffer]
+set tree_area [expr {ceil(double($flops) / $scan_leaf_fanout) * [um [$leaf_master getWidth]] * $row_height}]
+set extra_area $tree_area
+foreach pass {1 2} {
+  set core_area [expr {($cell_area + $scan_area + $extra_area) / $utilization}]
+  set rows [expr {int(ceil(sqrt($core_area / $width_per_height) / $row_height))}]
+  set core_width [expr {ceil($core_area / ($rows * $row_height) / $column_grid) * $column_grid}]
+  set taps [expr {$rows * (2 + $core_width / (2 * $tap_distance))}]
+  set extra_area [expr {$tree_area + $taps * $tap_area}]
+}
+puts [format "taps and scan enable tree: about %.1f um2" $extra_area]
 set core_height [expr {$rows * $row_height}]
 set margin [expr {$row_margin * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
