@@ -1,0 +1,3 @@
+# Unit constraints, at-speed capture mode
+set mode capture
+source [file join [file dirname [info script]] msu.sdc]

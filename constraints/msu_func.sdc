@@ -1,0 +1,3 @@
+# Unit constraints, functional mode
+set mode func
+source [file join [file dirname [info script]] msu.sdc]

@@ -1,0 +1,3 @@
+# Unit constraints, scan shift mode
+set mode shift
+source [file join [file dirname [info script]] msu.sdc]
