@@ -9,7 +9,14 @@ read_corner $corner
 set no_port_drivers 1
 read_sdc $sdc
 source $platform/setRC.tcl
+
+# Build a clock tree in this session only, not saved. The view times every register through
+# its clock net, and unbuffered gated nets would read a few hundred ps late; the reader takes
+# the tree's insertion off the arcs again, so they count from the registers' clock.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+clock_tree_synthesis
 estimate_parasitics -placement
+report_clock_latency
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 
 # Close every routing layer over the tile, since it is not routed yet

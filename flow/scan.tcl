@@ -98,8 +98,37 @@ proc split_chains {flops count} {
   return $chains
 }
 
-# Run a chain from the net HEAD through FLOPS to the output port PORT
+# Whether a flop's output reaches a port, directly or through one buffer or inverter
+proc drives_port {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Run a chain from the net HEAD through FLOPS to the output port PORT. The last flop is one
+# that drives no other port: a shared net would tie the two ports in the tile's timing view,
+# which then times the other port against the worst load on the scan output.
 proc stitch_chain {head flops port} {
+  for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+    if {![drives_port [lindex $flops $index]]} {
+      set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+      break
+    }
+  }
   set previous $head
   foreach flop $flops {
     [$flop findITerm SI] connect $previous

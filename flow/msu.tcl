@@ -1,0 +1,68 @@
+# Unit settings
+
+set sdc constraints/msu_func.sdc
+set vts {L SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set macro_lefs {build/msu_tile/msu_tile.lef}
+set macro_libs {SS build/msu_tile/msu_tile_SS.lib FF build/msu_tile/msu_tile_FF.lib TT {}}
+
+# floorplan: one column of tiles over the control region
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tile_master msu_tile
+set tiles 16
+set channel 4.32
+set north_channel 4.32
+set control_height 20.25
+set side_margin 1.296
+set row_margin 1
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_layers M4-M7
+
+# pins
+set pin_layer M5
+set pin_length 0.216
+
+# power: M7 straps above every second M5 strap pair of the tiles, M8 and M9 meshes, pins on M9.
+# The M7 offset follows the tile's M5 strap offset, so that the via stacks in the channels
+# stay off the columns of the tile pins.
+set m7_strap [dict create width 0.16 spacing 0.072 pitch 10.8 offset [expr {$side_margin + 0.26}]]
+set m8_strap {width 0.8 spacing 0.4 pitch 30.0 offset 2.0}
+set m9_strap {width 1.6 spacing 0.8 pitch 30.0 offset 4.0}
+
+# scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_leaf_fanout 24
+set scan_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_strip_buffer BUFx8_ASAP7_75t_L
+proc chain_head {chain} {
+  [[lindex [tile_instances] end] findITerm "scan_out\[$chain\]"] getNet
+}
+
+# Tiles by the index in their names, tile 0 first
+proc tile_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      regexp {(\d+)} [$inst getName] -> index
+      lappend found [list $index $inst]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# placement
+set place_density 0.70
+
+# reports
+set report_paths {
+  "overflow broadcast into tile 0" {-to [get_pins {*tile?0?.u_tile/overflow_in*}]}
+  "digit broadcast into tile 0" {-to [get_pins {*tile?0?.u_tile/digit_in*}]}
+  "tile 15 into the control region" {-from [get_pins {*tile?15?.u_tile/*}]}
+  "AXI4-Lite slave" {-from [get_ports s_axi_*]}
+}
