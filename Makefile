@@ -8,6 +8,8 @@ include tools/layout.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
+TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib \
+  build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib
 
 .PHONY: tile unit layout tile-views tile-report unit-report images
 
@@ -15,7 +17,7 @@ layout: tile unit
 
 tile: build/msu_tile/7_place.odb build/msu_tile/report.log
 unit: build/msu/7_place.odb build/msu/report.log
-tile-views: build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib build/msu_tile/msu_tile_FF.lib
+tile-views: $(TILE_VIEWS)
 tile-report: build/msu_tile/report.log
 unit-report: build/msu/report.log
 images: doc/images/msu_tile.png doc/images/msu.png
@@ -50,8 +52,6 @@ build/$(1)/report.log: build/$(1)/7_place.odb flow/report.tcl $$(FLOW_$(1))
 	$$(call pnr_run,$(1),report,report)
 endef
 
-TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib build/msu_tile/msu_tile_FF.lib
-
 $(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),))
 $(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS)))
 
@@ -59,8 +59,9 @@ $(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS)))
 build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib &: build/msu_tile/7_place.odb flow/abstract.tcl $(FLOW_msu_tile)
 	$(call pnr_run,msu_tile,abstract,abstract_SS,CORNER=SS)
 
-build/msu_tile/msu_tile_FF.lib: build/msu_tile/7_place.odb flow/abstract.tcl $(FLOW_msu_tile)
-	$(call pnr_run,msu_tile,abstract,abstract_FF,CORNER=FF)
+build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib: build/msu_tile/msu_tile_%.lib: \
+  build/msu_tile/7_place.odb flow/abstract.tcl $(FLOW_msu_tile)
+	$(call pnr_run,msu_tile,abstract,abstract_$*,CORNER=$*)
 
 # Layout pictures from the placed DEF
 doc/images/msu_tile.png: build/msu_tile/7_place.def flow/image.tcl
