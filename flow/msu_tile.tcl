@@ -19,7 +19,7 @@ set min_routing_layer M2
 set max_routing_layer M6
 set clock_layers M4-M6
 
-# edge buses, as the plan lists them
+# edge buses by direction
 set southbound {operand acc overlap spill carry scan}
 set northbound {overflow digit setup control convert scan_en test_mode}
 set pin_layer M5
