@@ -1,0 +1,41 @@
+# Test and sign-off targets
+
+SIGNOFF_JOBS ?= 4
+LEVELS := msu_tile msu
+TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: test function early floorplan-check floorplan-check-fails
+
+# Everything that CI runs, in the order that fails soonest
+test: function layout early floorplan-check floorplan-check-fails equivalence
+	@echo "test: all checks passed"
+
+# Bench, coverage and mutants of both levels under the sign-off command
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$$level.function || exit 1; \
+	done
+
+# Constraints and taps of the placed layouts
+early: build/msu_tile/7_place.def build/msu/7_place.def
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/$$level/7_place.def -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+
+# Floorplan and scan targets of the placed layouts
+floorplan-check: build/msu_tile/7_place.def build/msu/7_place.def build/msu_tile/msu_tile.lef
+	python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
+	  --lef $(TILE_LEFS) --utilization 72 --aspect 4 6 --pin-layer M5 --chains 8 \
+	  --settings flow/msu_tile.tcl --top-layer M6
+	python3 scripts/check_floorplan.py --level msu --def build/msu/7_place.def \
+	  --lef $(TILE_LEFS) build/msu_tile/msu_tile.lef --most-height-over-width 6 --tiles 16 --most-channel 10 \
+	  --settings flow/msu.tcl --top-layer M7
+
+# The floorplan check must fail on a layout that misses its targets
+floorplan-check-fails: build/msu_tile/7_place.def
+	! python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
+	  --lef $(TILE_LEFS) --utilization 60 --aspect 1 2 --pin-layer M4 --chains 9 \
+	  --settings flow/msu_tile.tcl --top-layer M5
+	@echo "floorplan-check-fails: the check failed on wrong targets, as it must"
