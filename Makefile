@@ -5,6 +5,8 @@ export FLOW_HOME
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/equivalence.mk
+include test.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
