@@ -191,9 +191,9 @@ module msu_sequencer
       interval_count <= interval;
     end else begin
       remaining <= remaining - 1'b1;
-      if (interval_count == 32'd1) begin
+      if (interval_count <= 32'd1) begin
         interval_count <= interval;
-      end else if (interval_count != '0) begin
+      end else begin
         interval_count <= interval_count - 1'b1;
       end
     end
