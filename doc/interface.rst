@@ -129,7 +129,8 @@ Addresses are byte addresses. Every register is 32 bits wide. An access to an
 address that is not listed, including one whose two low bits are not zero,
 gets SLVERR, and a read of it returns 0. A write whose WSTRB is not all ones
 gets SLVERR and has no effect. Bits not listed read as 0 and are ignored on
-writes.
+writes. A write to a read-only register has no effect and gets OKAY, and a
+read of a write-only register returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,8 @@ Running
 -------
 
 Write ``ITERATIONS`` and ``INTERVAL``, then set START in ``CONTROL``. BUSY
-rises and the run begins once every earlier setup write has reached its tile.
+rises at once, and the run begins once every earlier setup write has reached
+its tile.
 The unit performs T squarings of the value. In steady state one squaring
 takes 100 core cycles. After squaring n, for n below T and divisible by C,
 the result is captured as a checkpoint while squaring n+1 runs. After the
@@ -253,7 +255,7 @@ in ``CONTROL`` clears CHECKPOINT_VALID and frees the register.
 
 When a checkpoint is due and the register still holds a valid checkpoint or
 is converting, the unit stalls before the next squaring and STALLED is high.
-It goes on in the core cycle after the register is free. The result of the
+It goes on within two core cycles after the register is free. The result of the
 last squaring waits in the same way. No value is lost or overwritten by a
 stall.
 
@@ -266,7 +268,7 @@ Requests that meet
    * - case
      - outcome
    * - a write to ``SETUP_INDEX``, ``SETUP_DATA``, ``ITERATIONS`` or ``INTERVAL`` while BUSY
-     - SLVERR, no effect, IRQ_STATUS.ERROR set
+     - SLVERR, no effect, IRQ_STATUS.ERROR set (a write with a partial WSTRB gets SLVERR only)
    * - START while BUSY
      - ignored, OKAY
    * - START and RELEASE in one write
@@ -297,8 +299,7 @@ The slave accepts a write address and write data in either order or together.
 AWREADY is high while no write address is held, and WREADY while no write
 data is held. Once both are held, the write takes effect and BVALID rises in
 the next axi_clk cycle. BRESP is OKAY (0) or SLVERR (2) as above. The next
-address and data are accepted at or after the edge where BVALID and BREADY
-meet.
+address and data are accepted after the edge where BVALID and BREADY meet.
 
 Read channel
 ------------
