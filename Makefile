@@ -14,6 +14,7 @@ TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib \
   build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib
 
 .PHONY: tile unit layout tile-views tile-report unit-report images
+.PHONY: tile-routed unit-routed routed gds
 
 layout: tile unit
 
@@ -23,6 +24,19 @@ tile-views: $(TILE_VIEWS)
 tile-report: build/msu_tile/report.log
 unit-report: build/msu/report.log
 images: doc/images/msu_tile.png doc/images/msu.png
+
+tile-routed: build/msu_tile/msu_tile.gds build/msu_tile/timing_SS.log build/msu_tile/timing_FF.log
+unit-routed: build/msu/msu.gds build/msu/timing_SS.log build/msu/timing_FF.log
+routed: tile-routed unit-routed
+gds: build/msu_tile/msu_tile.gds build/msu/msu.gds
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Run a stage and add its wall time to build/LEVEL/times.txt: $(call timed,LEVEL,COMMAND,NAME)
+timed = @start=$$(date +%s%N); $(2) && echo "$(3) $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee -a build/$(1)/times.txt
 
 # Stages of one level, each reading the database of the one before
 define level_stages
@@ -52,17 +66,47 @@ build/$(1)/7_place.odb build/$(1)/7_place.def &: build/$(1)/6_scan_stitch.odb fl
 
 build/$(1)/report.log: build/$(1)/7_place.odb flow/report.tcl $$(FLOW_$(1))
 	$$(call pnr_run,$(1),report,report)
+
+# Clock tree, repair, routing and fill, on the slow and fast corners
+FLOW_ROUTE_$(1) = $$(FLOW_$(1)) flow/corners.tcl
+
+build/$(1)/8_cts.odb: build/$(1)/7_place.odb flow/$(2)_cts.tcl $$(FLOW_ROUTE_$(1))
+	$$(call timed,$(1),$$(call pnr_run,$(1),$(2)_cts,8_cts),8_cts)
+
+build/$(1)/9_repair.odb: build/$(1)/8_cts.odb flow/repair.tcl $$(FLOW_ROUTE_$(1))
+	$$(call timed,$(1),$$(call pnr_run,$(1),repair,9_repair),9_repair)
+
+build/$(1)/10_global_route.odb: build/$(1)/9_repair.odb flow/global_route.tcl $$(FLOW_ROUTE_$(1))
+	$$(call timed,$(1),$$(call pnr_run,$(1),global_route,10_global_route),10_global_route)
+
+build/$(1)/11_route.odb: build/$(1)/10_global_route.odb flow/route.tcl $$(FLOW_ROUTE_$(1))
+	$$(call timed,$(1),$$(call pnr_run,$(1),route,11_route),11_route)
+
+build/$(1)/12_finish.odb build/$(1)/12_finish.def build/$(1)/12_finish.v build/$(1)/12_finish.spef &: \
+  build/$(1)/11_route.odb flow/finish.tcl $$(FLOW_ROUTE_$(1))
+	$$(call timed,$(1),$$(call pnr_run,$(1),finish,12_finish),12_finish)
+
+build/$(1)/$(1).gds: build/$(1)/12_finish.def flow/gds.py $(5)
+	$$(call timed,$(1),DESIGN=$(1) DEF=$$< GDS=$$@ LEFS="$$(CELL_LEFS) $(6)" CELL_GDS="$$(CELL_GDS) $(5)" \
+	  klayout -zz -r flow/gds.py > build/$(1)/gds.log 2>&1 || { tail -5 build/$(1)/gds.log; exit 1; },gds)
+	@tail -1 build/$(1)/gds.log
+
+# Final timing in the open timer, one corner a session as at sign-off
+build/$(1)/timing_%.log: build/$(1)/12_finish.def build/$(1)/12_finish.spef flow/timing.tcl $(4)
+	DESIGN=$(1) CORNER=$$* openroad -exit -no_splash -log $$@ flow/timing.tcl > /dev/null
+	@grep -E "^(worst|tns)" $$@
 endef
 
-$(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),))
-$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS)))
+$(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),,,))
+$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
 
-# Tile views, one corner a session
-build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib &: build/msu_tile/7_place.odb flow/abstract.tcl $(FLOW_msu_tile)
+# Tile views from the routed tile, one corner a session
+build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib &: build/msu_tile/12_finish.odb build/msu_tile/12_finish.spef \
+  flow/abstract.tcl $(FLOW_msu_tile)
 	$(call pnr_run,msu_tile,abstract,abstract_SS,CORNER=SS)
 
 build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib: build/msu_tile/msu_tile_%.lib: \
-  build/msu_tile/7_place.odb flow/abstract.tcl $(FLOW_msu_tile)
+  build/msu_tile/12_finish.odb build/msu_tile/12_finish.spef flow/abstract.tcl $(FLOW_msu_tile)
 	$(call pnr_run,msu_tile,abstract,abstract_$*,CORNER=$*)
 
 # Layout pictures from the placed DEF

@@ -43,6 +43,24 @@ set scan_strip_buffer BUFx8_ASAP7_75t_L
 # placement
 set place_density 0.80
 
+# clock tree
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_max_skew 30
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+
+# timing repair
+set repair_setup_margin 5
+set repair_hold_margin 5
+
+# global route
+set route_adjustments {M2-M3 0.30 M4-M6 0.20}
+set route_setup_margin 0
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # reports
 set report_paths {
   "accumulate tree" {-to [get_pins {*u_slice.acc*/D *u_slice.overlap*/D}]}

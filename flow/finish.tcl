@@ -1,0 +1,21 @@
+# Fill and final files
+
+source flow/setup.tcl
+source flow/corners.tcl
+open_corners 11_route
+
+# Fill the free sites of every row
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# Write the layout before extraction, which drops the router's patches
+save_stage 12_finish
+write_def $build/12_finish.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/12_finish.v
+
+# Extract the final wires for the timing reports
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $build/12_finish.spef
+report_stage "finish"

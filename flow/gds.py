@@ -1,0 +1,41 @@
+# GDS merge
+
+import os
+import sys
+
+import pya
+
+design = os.environ["DESIGN"]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lefs = os.environ["LEFS"].split()
+cell_gds = os.environ["CELL_GDS"].split()
+
+# Read the DEF with the platform's layer map, taking cell layouts from their GDS
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in lefs]
+config.macro_layout_files = [os.path.abspath(path) for path in cell_gds]
+config.macro_resolution_mode = 2
+config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(os.environ["DEF"], options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"gds: no cell {design} in the DEF")
+
+# Drop library cells that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+# Check that every placed cell has a layout
+empty = sorted({layout.cell(index).name for index in top.called_cells() if layout.cell(index).bbox().empty()})
+if empty:
+    sys.exit("gds: cells without a layout: " + " ".join(empty))
+
+layout.write(os.environ["GDS"])
+print(f"gds: wrote {os.environ['GDS']}, {len(list(top.each_inst()))} instances of "
+      f"{len(top.called_cells())} cells")
