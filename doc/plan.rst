@@ -408,6 +408,51 @@ Events pass between the AXI slave and the core logic as toggles, and levels
 are sampled directly. Both clocks share one tree and their edges coincide, so
 every such path is a timed path of one core cycle.
 
+Floorplan
+---------
+
+The tile is a rectangle 122.256 um wide and 25.110 um tall (93 rows of
+0.27 um, 4.87 times as wide as tall). It was derived from the first
+synthesis: 1,965.6 um2 of cells and 174.2 um2 more for the scan flops, with
+the taps and the scan-enable tree, at 72% of the core. Slices 0, 1 and 2 lie
+in three bands from north to south, bit 0 of every band at the west, so the
+operand chain, the accumulator shift, the overlaps and the spill run straight
+south from band to band and from tile to tile. Every signal pin is on M5, on
+the north or south edge, and each north pin has the x of its south partner.
+The clock pin is at the centre of the south edge. The tile routes on M1 to
+M6. Its supply has M1 and M2 rails and straps on M5 and M6, and the M6 straps
+are its power pins.
+
+The unit is one column of the sixteen tiles in R0, tile 0 at the north, with
+channels of 4.32 um and a control region 20.25 um tall under tile 15. Its
+outline is 124.848 um by 491.670 um (3.94 times as tall as wide). The control
+region holds every cell of the top. The channels hold buffers only, and the
+channel above tile 0 holds the tie cells of its southbound inputs. The ports
+are on the south edge, and ``scan_in`` is on the north edge above the scan
+inputs of tile 0. Signals route up to M7, and M8 and M9 carry power, with M9
+as the unit's power pins.
+
+Clocking
+--------
+
+``core_clk`` enters on ``clk`` at the south edge. The tile's tree is built
+from its own clock pin. The unit's tree has its root in the control region
+and reaches every tile's clock pin, with its buffers in the control region
+and the channels. ``axi_clk`` is the core clock through a clock gate in the
+control region, enabled by ``axi_clk_en``, so its edges are every second core
+edge and it shares the core tree. Every path between the two clocks is a
+timed path of one core cycle, and nothing is asynchronous.
+
+Each wide register has its own clock gate, whose test enable is
+``scan_en``, so in shift every gate is open. There are eight scan chains.
+Each enters tile 0 on its north edge, passes south through every tile, about
+299 flops a tile, and ends in flops of the control region before
+``scan_out``. The chains are stitched by location after placement, and each
+tile's chain ends on a flop that drives no other output.
+
+The timing budgets of both levels, the port delays and the margins are
+derived in the timing budgets page.
+
 Sizes
 -----
 
@@ -440,3 +485,33 @@ Sizes
      - 2^22 + 7 = 4,194,311
 
 These come from ``python3 model/msu_model.py --self-test 6``.
+
+.. list-table:: Cells at the first synthesis and placement, BITS_PER_PASS = 22
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed, taps and buffers included
+     - estimate in the plan
+   * - ``msu_tile``
+     - 13,806 (2,390 flops)
+     - 14,912
+     - 19,800
+   * - ``msu``, own cells
+     - 5,063
+     - 8,706 (with the 16 tile instances)
+     - 8,000
+   * - unit
+     - 225,959
+     - 247,298
+     - 325,000
+
+The compressors map to full-adder cells, which met timing at placement and
+take far fewer cells than the XOR and majority mapping that the estimate
+assumed (21,913 cells a tile in a trial synthesis). The unit is therefore
+about 24% below the estimate at BITS_PER_PASS = 22. The RTL is built for
+b = 22 only, since b sets the digit width, the coefficient spacing and the
+table depth together, and no other value is built or tested. A larger b
+would bring the count nearer the estimate and shorten the squaring, at the
+cost of a different tile.
+
