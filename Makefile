@@ -6,6 +6,7 @@ export FLOW_HOME
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/equivalence.mk
+include tools/simulation.mk
 include test.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
