@@ -17,3 +17,31 @@ reset-x-fails:
 	cd build/reset_x && patch -p1 -s < tests/reset_x/lost_reset.patch
 	cd build/reset_x && ! $(SIM) --top msu_reset_x_tb $(RESET_X_FILES)
 	@echo "reset-x-fails: the check failed on the broken copy, as it must"
+
+# Scan flush through every chain of the placed netlists
+SCAN_TILE_NETLIST ?= build/msu_tile/7_place.v
+SCAN_UNIT_NETLIST ?= build/msu/7_place.v
+SCAN_CELLS = build/scan/cells
+SCAN_SIM = poppy sim --threads 4 -nospecify --top scan_flush_tb
+
+.PHONY: scan-flush scan-flush-fails scan-cells
+
+# Cell models of the LVT and SLVT flavours, renamed from the platform's RVT models
+scan-cells:
+	rm -rf $(SCAN_CELLS) && mkdir -p $(SCAN_CELLS)
+	for model in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do \
+	  name=$$(basename $$model .v); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_CELLS)/$${name}_L.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SCAN_CELLS)/$${name}_SL.v; \
+	done
+	echo 'module TAPCELL_ASAP7_75t_L; endmodule' > $(SCAN_CELLS)/tap.v
+
+scan-flush: scan-cells $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST)
+	$(SCAN_SIM) -DSCAN_TILE $(SCAN_CELLS)/*.v $(SCAN_TILE_NETLIST) tests/scan/scan_flush_tb.sv
+	$(SCAN_SIM) $(SCAN_CELLS)/*.v $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) tests/scan/scan_flush_tb.sv
+
+# The flush must fail on a tile netlist with one scan input tied low
+scan-flush-fails: scan-cells $(SCAN_TILE_NETLIST)
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' $(SCAN_TILE_NETLIST) > build/scan/broken_tile.v
+	! $(SCAN_SIM) -DSCAN_TILE $(SCAN_CELLS)/*.v build/scan/broken_tile.v tests/scan/scan_flush_tb.sv
+	@echo "scan-flush-fails: the flush failed on the broken chain, as it must"
