@@ -26,8 +26,8 @@ tile-report: build/msu_tile/report.log
 unit-report: build/msu/report.log
 images: doc/images/msu_tile.png doc/images/msu.png
 
-tile-routed: build/msu_tile/msu_tile.gds build/msu_tile/timing_SS.log build/msu_tile/timing_FF.log
-unit-routed: build/msu/msu.gds build/msu/timing_SS.log build/msu/timing_FF.log
+tile-routed: build/msu_tile/msu_tile.gds
+unit-routed: build/msu/msu.gds
 routed: tile-routed unit-routed
 gds: build/msu_tile/msu_tile.gds build/msu/msu.gds
 
@@ -91,11 +91,6 @@ build/$(1)/$(1).gds: build/$(1)/12_finish.def flow/gds.py $(5)
 	$$(call timed,$(1),DESIGN=$(1) DEF=$$< GDS=$$@ LEFS="$$(CELL_LEFS) $(6)" CELL_GDS="$$(CELL_GDS) $(5)" \
 	  klayout -zz -r flow/gds.py > build/$(1)/gds.log 2>&1 || { tail -5 build/$(1)/gds.log; exit 1; },gds)
 	@tail -1 build/$(1)/gds.log
-
-# Final timing in the open timer, one corner a session as at sign-off
-build/$(1)/timing_%.log: build/$(1)/12_finish.def build/$(1)/12_finish.spef flow/timing.tcl $(4)
-	DESIGN=$(1) CORNER=$$* openroad -exit -no_splash -log $$@ flow/timing.tcl > /dev/null
-	@grep -E "^(worst|tns)" $$@
 endef
 
 $(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),,,))

@@ -28,8 +28,9 @@ proc open_corners {stage} {
 # Print the tree and the worst slacks at both corners
 proc report_stage {title} {
   puts "\n$title"
-  report_clock_latency -corner SS -digits 1
-  report_clock_skew -corner SS -digits 1
+  report_clock_latency -corner SS -include_internal_latency -digits 1
+  report_clock_skew -corner SS -include_internal_latency -digits 1
+  report_block_clocks
   foreach scene [sta::scenes] {
     foreach side {max min} {
       set slack [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
@@ -38,4 +39,23 @@ proc report_stage {title} {
   }
   report_tns -digits 1
   report_design_area
+}
+
+# Print the clock arrival at the blocks' clk pins at SS, midway between early and late
+proc report_block_clocks {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $times] > 0} {
+    puts [format "block clk pins: %d, at %.1f to %.1f ps" [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
 }

@@ -1,11 +1,17 @@
 # GDS merge
 
 import os
-import sys
 
 import pya
 
 design = os.environ["DESIGN"]
+
+
+def fail(message):
+    # KLayout ends with status 0 on sys.exit with a message, so raise instead
+    raise RuntimeError(f"gds: {message}")
+
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = os.environ["LEFS"].split()
 cell_gds = os.environ["CELL_GDS"].split()
@@ -24,7 +30,25 @@ layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: no cell {design} in the DEF")
+    fail(f"no cell {design} in the DEF")
+
+# Take a cell that came again with a block's GDS (renamed NAME$1) as the first one, where both
+# hold the same shapes; vias of the same name may differ and stay apart
+def same_shapes(first, second):
+    for layer in layout.layer_indexes():
+        if not (pya.Region(first.begin_shapes_rec(layer)) ^ pya.Region(second.begin_shapes_rec(layer))).is_empty():
+            return False
+    return True
+
+
+for cell in list(layout.each_cell()):
+    base, mark, number = cell.name.rpartition("$")
+    first = layout.cell(base) if mark and number.isdigit() else None
+    if first is None or not same_shapes(cell, first):
+        continue
+    for parent in list(cell.each_parent_inst()):
+        parent.inst().cell_index = first.cell_index()
+    layout.delete_cell(cell.cell_index())
 
 # Drop library cells that the design does not use
 for cell in list(layout.top_cells()):
@@ -34,7 +58,7 @@ for cell in list(layout.top_cells()):
 # Check that every placed cell has a layout
 empty = sorted({layout.cell(index).name for index in top.called_cells() if layout.cell(index).bbox().empty()})
 if empty:
-    sys.exit("gds: cells without a layout: " + " ".join(empty))
+    fail("cells without a layout: " + " ".join(empty))
 
 layout.write(os.environ["GDS"])
 print(f"gds: wrote {os.environ['GDS']}, {len(list(top.each_inst()))} instances of "

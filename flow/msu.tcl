@@ -31,8 +31,8 @@ set pin_length 0.216
 # The M7 offset follows the tile's M5 strap offset, so that the via stacks in the channels
 # stay off the columns of the tile pins.
 set m7_strap [dict create width 0.16 spacing 0.072 pitch 10.8 offset [expr {$side_margin + 0.26}]]
-set m8_strap {width 0.8 spacing 0.4 pitch 30.0 offset 2.0}
-set m9_strap {width 1.6 spacing 0.8 pitch 30.0 offset 4.0}
+set m8_strap {width 0.8 spacing 0.5 pitch 30.0 offset 2.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 30.0 offset 4.0}
 
 # scan
 set scan_chains 8
@@ -58,6 +58,32 @@ proc tile_instances {} {
 
 # placement
 set place_density 0.70
+
+# clock tree: the top's registers by the tree builder, the tiles by the trunk, the top delayed
+# by a chain to meet the tiles' registers
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_max_skew 30
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set branch_buffer BUFx12f_ASAP7_75t_SL
+set split_offset 2.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set chain_step 20
+
+# timing repair, on global routes, since placement estimates price the trunk's long M7 wires
+# at about half again their routed delay
+set repair_wires global_routing
+set repair_setup_margin 5
+set repair_hold_margin 5
+
+# global route
+set route_adjustments {M2-M3 0.30 M4-M7 0.20}
+set route_setup_margin 0
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # reports
 set report_paths {

@@ -51,6 +51,7 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 
 # timing repair
+set repair_wires placement
 set repair_setup_margin 5
 set repair_hold_margin 5
 
