@@ -36,3 +36,30 @@ record of its own beside this table.
      - -
      - -
      - 50,245 in 124.848 x 491.670
+   * - :doc:`route-1`
+     - msu_tile
+     - GDS
+     - -22.9
+     - -1,261.5
+     - 3.6
+     - 2 edges, free tracks
+     - 0
+     - 2,394 in 122.256 x 25.110
+   * - :doc:`route-2`, first
+     - msu
+     - detailed route
+     - -48.2
+     - -290.4
+     - 6.0
+     - 17 edges, free tracks
+     - 21
+     - 50,546 in 124.848 x 491.670
+   * - :doc:`route-2`, final
+     - msu
+     - GDS
+     - -46.2
+     - -290.1
+     - 6.3
+     - 11 edges, free tracks
+     - 0
+     - 50,588 in 124.848 x 491.670
