@@ -35,12 +35,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Southbound buses, register to register across the tile edge
-set southbound_in [get_ports {operand_in[*] acc_in[*] overlap_in[*] spill_in[*] scan_in[*]}]
+set southbound_in [get_ports {acc_in[*] overlap_in[*] spill_in[*] scan_in[*]}]
 set_input_delay {*}$outside -max 200 $southbound_in
 set_input_delay {*}$outside -min 20 $southbound_in
-set southbound_out [get_ports {operand_out[*] acc_out[*] overlap_out[*] spill_out[*] scan_out[*]}]
+set southbound_out [get_ports {acc_out[*] overlap_out[*] spill_out[*] scan_out[*]}]
 set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 180}] $southbound_out
 set_output_delay {*}$outside -min -20 $southbound_out
+
+# Operand chain, which carries the new coefficient of slice 2 in the conversion cycle
+set_input_delay {*}$outside -max 740 [get_ports {operand_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {operand_in[*]}]
+set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 720}] [get_ports {operand_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {operand_out[*]}]
 
 # Setup bus, decoded after its register
 set_input_delay {*}$outside -max 320 [get_ports {setup_in[*]}]
@@ -56,16 +62,10 @@ set broadcast_out [get_ports {overflow_out[*] digit_out[*] control_out[*]}]
 set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 756}] $broadcast_out
 set_output_delay {*}$outside -min 0 $broadcast_out
 
-# Conversion carry to the tile below
-set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 500}] [get_ports {carry_out[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {carry_out[*]}]
-set_input_delay {*}$outside -max 520 [get_ports {carry_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {carry_in[*]}]
-
-# Conversion result to slice 2 of the tile above
-set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 725}] [get_ports {convert_out[*]}]
+# Conversion, the low sum of slice 0 to slice 2 of the tile above
+set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 500}] [get_ports {convert_out[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {convert_out[*]}]
-set_input_delay {*}$outside -max 745 [get_ports {convert_in[*]}]
+set_input_delay {*}$outside -max 520 [get_ports {convert_in[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {convert_in[*]}]
 
 # Test controls fed through

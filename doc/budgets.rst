@@ -93,8 +93,9 @@ Tile edges
 A tile edge is crossed in one of three ways. Most buses go from a register
 in one tile to a register, or to the accumulate tree, in the neighbouring
 tile. The broadcasts run north from the top through every tile to a copy
-register in each. The conversion carry and the conversion result are
-combinational across the edge and form a loop of two tiles.
+register in each. In the conversion cycle the low conversion sum crosses
+north and the new coefficient of slice 2 crosses south, both
+combinationally.
 
 Crossing allowance
 ~~~~~~~~~~~~~~~~~~
@@ -117,10 +118,14 @@ Budgets
      - inside up to the output pin (ps)
      - input delay, max / min (ps)
      - output delay in func, max / min (ps)
-   * - ``operand``, ``acc``, ``overlap``, ``spill``, ``scan``
+   * - ``acc``, ``overlap``, ``spill``, ``scan``
      - 180
      - 200 / 20
      - 693 / -20
+   * - ``operand``
+     - 720
+     - 740 / 20
+     - 153 / -20
    * - ``setup``
      - 300
      - 320 / 20
@@ -129,14 +134,10 @@ Budgets
      - 756 at tile 0, a feed-through of 36
      - 720 / 20
      - 117 / 0
-   * - ``carry``
+   * - ``convert``
      - 500
      - 520 / 20
      - 373 / -20
-   * - ``convert``
-     - 725
-     - 745 / 20
-     - 148 / -20
    * - ``scan_en``, ``test_mode``
      - 756
      - case analysis
@@ -149,7 +150,7 @@ buffer and the wire across the channel.
 Register to register buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``operand``, ``acc``, ``overlap``, ``spill`` and ``scan`` leave slice 2 of a
+``acc``, ``overlap``, ``spill`` and ``scan`` leave slice 2 of a
 tile straight from their registers and enter slice 0 of the tile below.
 The driving tile gets 180 ps for the clock-to-output time of the register,
 the wire to the south edge and the port buffer. Synthesis needs about 175 ps
@@ -183,57 +184,48 @@ the column, the output hold delay of 0 keeps every later tile above its own
 20 ps input minimum. The test controls take the same path and budget. They
 are static in every mode, so only the output delay matters there.
 
-Conversion carry and result
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Conversion
+~~~~~~~~~~
 
-In the conversion cycle tile t forms the carry of slice 2 from its own
-registers and sends it south as ``carry_out``. Tile t+1 adds it to the low
-22 bits of its slice 0 sum and sends the coefficient north as
-``convert_out``, which tile t loads into the value and operand registers of
-slice 2. The top closes the loop at tile 15 in the same way, with its x47
-adder in place of slice 0. The whole loop lies in one core cycle:
+In the conversion cycle slice 0 of tile t+1 forms its low conversion sum
+from its own registers and sends it north as ``convert_out``. Slice 2 of tile
+t adds its own overlap and carry to it, loads the result into its value and
+operand registers, and drives it south on ``operand_out``, where only the
+top's digit register takes it, at tile 15. Tile t+1 ignores ``operand_in``
+in that cycle, but the timer still sees the path into its operand chain
+register, so the budget covers it.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
      - allowance (ps)
-     - synthesis estimate (ps)
-   * - tile t, registers to ``carry_out``
+   * - tile t+1, registers to ``convert_out``
      - 500
-     - 511
-   * - crossing south
-     - 20
-     -
-   * - tile t+1, ``carry_in`` to ``convert_out``
-     - 205
-     - met
    * - crossing north
      - 20
-     -
-   * - tile t, ``convert_in`` to the register, setup included
-     - 128
-     - met
+   * - tile t, ``convert_in`` through slice 2 to ``operand_out``
+     - 200
+   * - crossing south
+     - 20
+   * - tile t+1, ``operand_in`` to the operand register, setup included
+     - 133
    * - total, with 27 ps of uncertainty
      - 900
-     - 
 
-``convert_out`` also depends on the tile's own registers through the slice 0
-sum, which arrives before the carry. The estimates are from the synthesis
-below and include the port buffers, about 45 ps at an input and 60 ps at an
-output. The loop is 11 ps over, all of it in the carry of slice 2, which
-reads the fold index e from the overflow copy (132 loads a bit) before the
-tree and the adder. This is the tightest path of the tile, and the slack at
-placement decides whether the conversion needs a faster structure.
+The carry of each slice stays in that slice, so no loop runs through two
+tiles. The first version of the conversion sent the carry of slice 2 south
+and the finished coefficient back north, a loop of two tiles that missed by
+46 ps at the unit after routing (run ``route-2``).
 
 Top side
 ~~~~~~~~
 
 The top meets tile 15 with the mirror of these budgets. It launches the
 broadcasts to arrive at the south pins of tile 15 by 120 ps and no earlier
-than 20 ps, drives ``setup_in`` by 320 ps, receives the southbound buses 200
-ps after its mean clock, and leaves 205 ps between ``carry_out`` of tile 15
-and ``convert_in`` of tile 15 for the x47 adder.
+than 20 ps, drives ``setup_in`` by 320 ps and ``convert_in`` (the register L)
+by 520 ps, and receives the southbound buses 200 ps after its mean clock,
+``operand_out`` 740 ps after it.
 
 Exceptions
 ----------
@@ -256,9 +248,9 @@ Check against synthesis
 Synthesis reads the functional mode at the slow corner, with LVT cells and
 SLVT allowed, and prices SLVT leakage so that fast cells go only where a path
 needs them. The estimate includes wires, port buffers and an ideal clock
-tree, and counts port delays from the registers' clock. The unit's figures
-come from its RTL as it stood at this run, with each tile as a black box
-timed by the tile's synthesized view.
+tree, and counts port delays from the registers' clock. The figures below
+come from the first synthesis, before the conversion was changed, with each
+tile as a black box timed by the tile's synthesized view.
 
 .. list-table::
    :header-rows: 1

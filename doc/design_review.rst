@@ -29,7 +29,7 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
    * - R3
      - Loading the digit register from the operand chain head after conversion makes a squaring 101 cycles.
      - serious
-     - The top forms x47 itself in the conversion cycle and loads it into the digit register and into tile 15.
+     - In the conversion cycle tile 15 drives its new coefficient x47 on the operand chain head, and the top's digit register takes it in the same cycle.
      - Bench run workload prints cycles_per_squaring.
    * - R4
      - With a divider toggle that reset does not set, axi_clk may rise on the core edges where the fabric's clock does not, and AWADDR is sampled 900 ps early.
@@ -44,7 +44,7 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
    * - R6
      - The unshifted final fold needs table slices one slice away, 572 bits north at every tile edge.
      - minor
-     - No unshifted fold is done. The pass with digit 0 folds with the table where it lies, and conversion reads each slice one slice lower, so only 23 conversion bits go north at a tile edge, plus x47 from the top into tile 15.
+     - No unshifted fold is done. The pass with digit 0 folds with the table where it lies, and conversion reads each slice one slice lower, so only 22 bits of low conversion sum go north at a tile edge, and the top sends the low part L of its overflow into tile 15.
      - Tile pin list against the tile edge table; the directed cases of R2.
    * - R7
      - With FAx1 mapping the accumulate path is 944 to 1,091 ps, and only SLVT 4:2 compressors from XOR2xp5 fit, which the default dont-use list bars.

@@ -155,20 +155,24 @@ already in the right slices.
 Conversion
 ~~~~~~~~~~
 
-Slice j (1 to 47) forms the sum for coefficient j-1:
+Slice j (1 to 47) forms the low sum of coefficient j-1 from its own
+registers:
 
-    c(j-1) = Rj(48) + V(j-1)(48) + sum over k < 4 of ek * table slice j of entry k,
+    c(j-1) = Rj(48) + sum over k < 4 of ek * table slice j of entry k,
 
-which is at most 6 * 2^22 + 28. The sum for coefficient 47 is
-c47 = L + V47(48), at most 2^22 + 1, and is formed in the top. Then
+which is below 6 * 2^22, so its carry c(j-1) >> 22 is at most 5 (3 bits).
+For coefficient 47 the low sum is c47 = L, below 2^22, which the top holds.
+Each slice then forms its own coefficient from the low sum of the slice
+below, its own overlap and its own carry:
 
-    x(j-1) = (c(j-1) mod 2^22) + (c(j-2) >> 22),
+    xj = (cj mod 2^22) + Vj(48) + (c(j-1) >> 22).
 
-with the carry c(j-2) >> 22 at most 6 (3 bits), and x47 = c47 + (c46 >> 22).
-So every coefficient is at most 2^22 + 6 and x47 at most 2^22 + 7, below
-2^23, and nothing is left at or above 2^1056 but bit 22 of x47. Slice 0 is
-empty after the pass with digit 0, because all its inputs are zero: there is
-nothing above tile 0 and table slice 0 is 0.
+Vj(48) is at most 28, and V47(48) at most 2, so every coefficient is at most
+2^22 + 32 and x47 at most 2^22 + 6, below 2^23. Nothing is left at or above
+2^1056 but bit 22 of x47. Slice 0 is empty after the pass with digit 0,
+because all its inputs are zero: there is nothing above tile 0 and table
+slice 0 is 0, so c(-1) = 0. Only the 22 bits of cj cross from a slice to the
+one above, and every carry stays in the slice that forms it.
 
 The result X is congruent to the square, and X < 2^1057. The model checks
 it against a direct modular square, on random moduli and values and on
@@ -207,8 +211,8 @@ cycle in which the tiles act on it.
      - trees registered (fold of O(47)), overflow copy loads e
      - O broadcast
    * - 98
-     - conversion into the value and the operand copy
-     - x47 summed, sent to tile 15 and loaded into the digit register; O cleared
+     - conversion into the value and the operand copy; tile 15 drives x47 on the operand chain head
+     - L sent to tile 15, digit register loads x47 from the chain head; O cleared
 
 B of the next squaring follows 98, so a squaring takes exactly 100 cycles, the
 bound 2 * 1056 / 22 + 4. The digit for pass 48 is 0 because the operand chain
@@ -287,12 +291,15 @@ with an enable has its own clock gate, whose test enable is ``scan_en``.
      - convert
      - value takes the conversion result
 
-Conversion in slice j forms c(j-1) from its own R, V(j-1) from the slice
-above and the fold rows of entries 0 to 3 (the overflow copy then holds e),
-keeps the carry c(j-1) >> 22 for the slice below, and sends
-x(j-1) = (c(j-1) mod 2^22) + (carry from the slice above) north to the value
-register of slice j-1. The value register of slice 2 takes the conversion bus
-from below, which the top drives with x47 in tile 15.
+Conversion in slice j forms c(j-1) from its own R and the fold rows of
+entries 0 to 3 (the overflow copy then holds e), sends its low 22 bits north
+to slice j-1 and keeps its carry. The slice adds the low 22 bits from the
+slice below, its own V and that carry into its new coefficient, which the
+value and the operand copy take. Slice 2 takes the low bits from the
+conversion bus of the tile below, which the top drives with L in tile 15.
+In the conversion cycle a tile drives the new coefficient of slice 2 on
+``operand_out`` in place of the operand copy, so that tile 15 hands x47 to
+the top's digit register.
 
 The setup bus carries a strobe, a target, a distance and 23 bits of data.
 The distance is 47 - j for coefficient j. Each tile registers the bus; if the
@@ -315,7 +322,7 @@ the same x, and every northbound bus does the reverse. Pins are on M5.
    * - ``operand``
      - south
      - 23
-     - operand copy of slice 2
+     - operand copy of slice 2, or its new coefficient in the conversion cycle
    * - ``acc``
      - south
      - 44
@@ -328,10 +335,6 @@ the same x, and every northbound bus does the reverse. Pins are on M5.
      - south
      - 48
      - bits 45:22 of the P rows of slice 2, row 1 in bits 47:24
-   * - ``carry``
-     - south
-     - 3
-     - conversion carry of slice 2
    * - ``scan``
      - south
      - 8
@@ -354,8 +357,8 @@ the same x, and every northbound bus does the reverse. Pins are on M5.
      - pass control
    * - ``convert``
      - north
-     - 23
-     - conversion result for slice 2 of the tile above
+     - 22
+     - low conversion sum of slice 0, for slice 2 of the tile above
    * - ``scan_en``, ``test_mode``
      - north
      - 1, 1
@@ -381,10 +384,10 @@ Top
      - run, squaring and pass counters, checkpoint schedule, stall, pass control
    * - overflow
      - core_clk
-     - overflow adder and register, the final split, the x47 adder
+     - overflow adder and register, the final split into e and L
    * - digit
      - core_clk
-     - digit register, from the operand chain head or from x47
+     - digit register, from the operand chain head
    * - setup
      - core_clk
      - setup bus driver, pending-write counter
@@ -479,10 +482,10 @@ Sizes
      - 10
    * - conversion carry
      - 3
-     - 6
+     - 5
    * - coefficient 47 after conversion
      - 4,149,943
-     - 2^22 + 7 = 4,194,311
+     - 2^22 + 6 = 4,194,310
 
 These come from ``python3 model/msu_model.py --self-test 6``.
 

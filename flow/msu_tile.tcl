@@ -20,7 +20,7 @@ set max_routing_layer M6
 set clock_layers M4-M6
 
 # edge buses by direction
-set southbound {operand acc overlap spill carry scan}
+set southbound {operand acc overlap spill scan}
 set northbound {overflow digit setup control convert scan_en test_mode}
 set pin_layer M5
 set pin_length 0.288

@@ -126,25 +126,24 @@ class Unit:
         check(extra < 16, "final fold index above 4 bits")
         self.note("extra", extra)
 
-        # conversion: slice j forms coefficient j-1, carries move one slice down
+        # conversion: slice j forms the low sum of coefficient j-1 and keeps its carry
         sums = []
         for j in range(1, COEFFS):
-            c = sum(rows[j]) + sum(overlaps[j - 1])
+            c = sum(rows[j])
             for k in range(4):
                 if (extra >> k) & 1:
                     c += self.table[k][j]
             sums.append(c)
-        sums.append(last + sum(overlaps[47]))
+        sums.append(last)
         result = []
         carry = 0
         for i, c in enumerate(sums):
-            if i < 47:
-                x = (c & MASK22) + carry
-                carry = c >> DIGIT
-                check(carry < (1 << CARRY_BITS), "conversion carry above 3 bits")
-                self.note("carry", carry)
-            else:
-                x = c + carry
+            check(c < (1 << (DIGIT + CARRY_BITS)), "conversion sum above 25 bits")
+            x = (c & MASK22) + sum(overlaps[i]) + carry
+            carry = c >> DIGIT
+            self.note("carry", carry)
+            if i == 47:
+                check(carry == 0, "coefficient 47 leaves a carry")
                 self.note("coefficient47", x)
             check(x < (1 << COEFF_BITS), "coefficient %d is %d, above 23 bits" % (i, x))
             result.append(x)

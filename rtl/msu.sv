@@ -70,7 +70,6 @@ module msu
 
   // datapath next to tile 15
   logic [COEFF_BITS-1:0]    digit;
-  logic [COEFF_BITS-1:0]    top_coefficient;
 
   // Tile edge buses, indexed by the tile below the edge: southbound bus t
   // enters tile t, northbound bus t+1 enters tile t, and index 16 meets the top.
@@ -78,7 +77,6 @@ module msu
   logic [TILES:0][ACC_BUS-1:0]       acc_bus;
   logic [TILES:0][OVERLAP_BUS-1:0]   overlap_bus;
   logic [TILES:0][SPILL_BUS-1:0]     spill_bus;
-  logic [TILES:0][CARRY_BITS-1:0]    carry_bus;
   logic [TILES:0][SCAN_CHAINS-1:0]   scan_bus;
 
   // Northbound outputs of tile 0 end at the north edge of the unit.
@@ -87,7 +85,7 @@ module msu
   logic [TILES:0][COEFF_BITS-1:0]    digit_bus;
   logic [TILES:0][SETUP_BUS-1:0]     setup_bus;
   logic [TILES:0][CONTROL_BITS-1:0]  control_bus;
-  logic [TILES:0][COEFF_BITS-1:0]    convert_bus;
+  logic [TILES:0][DIGIT-1:0]         convert_bus;
   logic [TILES:0]                    scan_en_bus;
   logic [TILES:0]                    test_mode_bus;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -196,7 +194,7 @@ module msu
     .idle(setup_idle)
   );
 
-  // overflow and x47
+  // overflow, and the low part of coefficient 47 for conversion
   msu_overflow u_overflow (
     .clk(clk),
     .scan_en(scan_en),
@@ -207,12 +205,9 @@ module msu
     .acc(acc_bus[TILES]),
     .overlap(overlap_bus[TILES]),
     .spill(spill_bus[TILES]),
-    .carry(carry_bus[TILES]),
     .overflow(overflow_bus[TILES]),
-    .top_coefficient(top_coefficient)
+    .low_part(convert_bus[TILES])
   );
-
-  assign convert_bus[TILES] = top_coefficient;
 
   // digit register
   msu_digit u_digit (
@@ -221,7 +216,6 @@ module msu
     .load_head(digit_from_head),
     .load_top(digit_from_top),
     .chain_head(operand_bus[TILES]),
-    .top_coefficient(top_coefficient),
     .digit(digit)
   );
 
@@ -251,7 +245,6 @@ module msu
   assign acc_bus[0] = '0;
   assign overlap_bus[0] = '0;
   assign spill_bus[0] = '0;
-  assign carry_bus[0] = '0;
   assign scan_bus[0] = scan_in;
 
   // test controls enter at tile 15
@@ -270,8 +263,6 @@ module msu
       .overlap_out(overlap_bus[t + 1]),
       .spill_in(spill_bus[t]),
       .spill_out(spill_bus[t + 1]),
-      .carry_in(carry_bus[t]),
-      .carry_out(carry_bus[t + 1]),
       .scan_in(scan_bus[t]),
       .scan_out(scan_bus[t + 1]),
       .overflow_in(overflow_bus[t + 1]),

@@ -7,7 +7,6 @@ module msu_digit
   input  logic                  load_head,
   input  logic                  load_top,
   input  logic [COEFF_BITS-1:0] chain_head,
-  input  logic [COEFF_BITS-1:0] top_coefficient,
   output logic [COEFF_BITS-1:0] digit
 );
 
@@ -20,9 +19,9 @@ module msu_digit
     .gated_clk(digit_clk)
   );
 
-  // take x47 in the conversion cycle, the chain head otherwise
+  // take the chain head, which carries x47 in the conversion cycle
   always_ff @(posedge digit_clk) begin
-    digit <= load_top ? top_coefficient : chain_head;
+    digit <= chain_head;
   end
 
 endmodule

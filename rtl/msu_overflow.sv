@@ -11,9 +11,8 @@ module msu_overflow
   input  logic [ACC_BUS-1:0]       acc,
   input  logic [OVERLAP_BUS-1:0]   overlap,
   input  logic [SPILL_BUS-1:0]     spill,
-  input  logic [CARRY_BITS-1:0]    carry,
   output logic [OVERFLOW_BITS-1:0] overflow,
-  output logic [COEFF_BITS-1:0]    top_coefficient
+  output logic [DIGIT-1:0]         low_part
 );
 
   localparam int HIGH_BITS = OVERFLOW_BITS - DIGIT;
@@ -33,8 +32,6 @@ module msu_overflow
   logic [OVERFLOW_BITS-1:0]     spill1;
   logic [OVERFLOW_BITS-1:0]     overflow_next;
 
-  logic [DIGIT-1:0]             low_part;
-  logic [COEFF_BITS-1:0]        coefficient_base;
 
   logic overflow_clk;
   logic low_clk;
@@ -88,9 +85,5 @@ module msu_overflow
   always_ff @(posedge low_clk) begin
     low_part <= overflow_next[DIGIT-1:0];
   end
-
-  // add the registered terms first so the late conversion carry meets one adder
-  assign coefficient_base = COEFF_BITS'(low_part) + COEFF_BITS'(overlap_last[0]) + COEFF_BITS'(overlap_last[1]);
-  assign top_coefficient = coefficient_base + COEFF_BITS'(carry);
 
 endmodule

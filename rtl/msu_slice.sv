@@ -17,12 +17,10 @@ module msu_slice
   input  logic [1:0][SPILL_BITS-1:0]          spill_above,
   output logic [1:0][SPILL_BITS-1:0]          spill,
   input  logic [1:0][OVERLAP_BITS-1:0]        overlap_two_above,
-  input  logic [1:0][OVERLAP_BITS-1:0]        overlap_above,
   output logic [1:0][OVERLAP_BITS-1:0]        overlap,
-  input  logic [CARRY_BITS-1:0]               carry_above,
-  output logic [CARRY_BITS-1:0]               carry,
-  input  logic [COEFF_BITS-1:0]               convert_below,
-  output logic [COEFF_BITS-1:0]               convert
+  input  logic [DIGIT-1:0]                    convert_below,
+  output logic [DIGIT-1:0]                    convert,
+  output logic [COEFF_BITS-1:0]               result
 );
 
   logic [COEFF_BITS-1:0]               value;
@@ -47,7 +45,7 @@ module msu_slice
   );
 
   always_ff @(posedge value_clk) begin
-    value <= control[CTRL_CONVERT] ? convert_below : setup_data;
+    value <= control[CTRL_CONVERT] ? result : setup_data;
   end
 
   // shift or load the operand copy
@@ -62,7 +60,7 @@ module msu_slice
     if (control[CTRL_SHIFT]) begin
       operand <= operand_above;
     end else if (control[CTRL_CONVERT]) begin
-      operand <= convert_below;
+      operand <= result;
     end else begin
       operand <= value;
     end
@@ -130,15 +128,15 @@ module msu_slice
     assign entries[entry] = entry_value;
   end
 
-  // convert into the coefficient one slice up
+  // convert into this coefficient, with the low part of the slice below
   msu_conversion u_conversion (
     .acc(acc),
-    .overlap_above(overlap_above),
+    .overlap(overlap),
     .fold_index(overflow[FINAL_FOLD_BITS-1:0]),
     .entries(entries[FINAL_FOLD_BITS-1:0]),
-    .carry_above(carry_above),
-    .carry(carry),
-    .result(convert)
+    .low_below(convert_below),
+    .low(convert),
+    .result(result)
   );
 
   // send the spill rows to the slice below

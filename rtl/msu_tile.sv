@@ -11,8 +11,6 @@ module msu_tile
   output logic [OVERLAP_BUS-1:0]   overlap_out,
   input  logic [SPILL_BUS-1:0]     spill_in,
   output logic [SPILL_BUS-1:0]     spill_out,
-  input  logic [CARRY_BITS-1:0]    carry_in,
-  output logic [CARRY_BITS-1:0]    carry_out,
   input  logic [SCAN_CHAINS-1:0]   scan_in,
   output logic [SCAN_CHAINS-1:0]   scan_out,
   input  logic [OVERFLOW_BITS-1:0] overflow_in,
@@ -23,8 +21,8 @@ module msu_tile
   output logic [SETUP_BUS-1:0]     setup_out,
   input  logic [CONTROL_BITS-1:0]  control_in,
   output logic [CONTROL_BITS-1:0]  control_out,
-  input  logic [COEFF_BITS-1:0]    convert_in,
-  output logic [COEFF_BITS-1:0]    convert_out,
+  input  logic [DIGIT-1:0]         convert_in,
+  output logic [DIGIT-1:0]         convert_out,
   input  logic                     scan_en_in,
   output logic                     scan_en_out,
   input  logic                     test_mode_in,
@@ -54,12 +52,10 @@ module msu_tile
   logic [SLICES-1:0][1:0][SPILL_BITS-1:0]     spill_above;
   logic [SLICES-1:0][1:0][SPILL_BITS-1:0]     spill;
   logic [SLICES-1:0][1:0][OVERLAP_BITS-1:0]   overlap_two_above;
-  logic [SLICES-1:0][1:0][OVERLAP_BITS-1:0]   overlap_above;
   logic [SLICES-1:0][1:0][OVERLAP_BITS-1:0]   overlap;
-  logic [SLICES-1:0][CARRY_BITS-1:0]          carry_above;
-  logic [SLICES-1:0][CARRY_BITS-1:0]          carry;
-  logic [SLICES-1:0][COEFF_BITS-1:0]          convert_below;
-  logic [SLICES-1:0][COEFF_BITS-1:0]          convert;
+  logic [SLICES-1:0][DIGIT-1:0]               convert_below;
+  logic [SLICES-1:0][DIGIT-1:0]               convert;
+  logic [SLICES-1:0][COEFF_BITS-1:0]          result;
 
   logic overflow_clk;
   logic digit_clk;
@@ -131,15 +127,7 @@ module msu_tile
   assign overlap_two_above[1] = overlap_in[OVERLAP_BUS-1:OVERLAP_FIELD];
   assign overlap_two_above[2] = overlap[0];
 
-  assign overlap_above[0] = overlap_in[OVERLAP_BUS-1:OVERLAP_FIELD];
-  assign overlap_above[1] = overlap[0];
-  assign overlap_above[2] = overlap[1];
-
-  assign carry_above[0] = carry_in;
-  assign carry_above[1] = carry[0];
-  assign carry_above[2] = carry[1];
-
-  // move the conversion results one slice north
+  // move the low parts of the conversion one slice north
   assign convert_below[0] = convert[1];
   assign convert_below[1] = convert[2];
   assign convert_below[2] = convert_in;
@@ -161,21 +149,19 @@ module msu_tile
       .spill_above(spill_above[s]),
       .spill(spill[s]),
       .overlap_two_above(overlap_two_above[s]),
-      .overlap_above(overlap_above[s]),
       .overlap(overlap[s]),
-      .carry_above(carry_above[s]),
-      .carry(carry[s]),
       .convert_below(convert_below[s]),
-      .convert(convert[s])
+      .convert(convert[s]),
+      .result(result[s])
     );
   end
 
   // drive the south edge from slice 2
-  assign operand_out = operand[2];
+  // in the conversion cycle the chain head carries the new coefficient of slice 2, which the top's digit register takes
+  assign operand_out = control_q[CTRL_CONVERT] ? result[2] : operand[2];
   assign acc_out = acc[2];
   assign spill_out = spill[2];
   assign overlap_out = {overlap[2], overlap[1]};
-  assign carry_out = carry[2];
   assign convert_out = convert[0];
 
   // feed the northbound buses through

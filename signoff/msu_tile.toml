@@ -38,12 +38,12 @@ name = "setup_in*"
 input_ns = [0.02, 0.32]
 
 [[timing.port]]
-name = "carry_in*"
+name = "convert_in*"
 input_ns = [0.02, 0.52]
 
 [[timing.port]]
-name = "convert_in*"
-input_ns = [0.02, 0.745]
+name = "operand_in*"
+input_ns = [0.02, 0.74]
 
 [[timing.port]]
 name = "overflow_in*"
@@ -62,16 +62,12 @@ name = "setup_out*"
 output_ns = [0.0, 0.573]
 
 [[timing.port]]
-name = "carry_out*"
+name = "convert_out*"
 output_ns = [0.0, 0.373]
 
 [[timing.port]]
-name = "convert_out*"
-output_ns = [0.0, 0.148]
-
-[[timing.port]]
 name = "operand_out*"
-output_ns = [0.0, 0.693]
+output_ns = [0.0, 0.153]
 
 [[timing.port]]
 name = "acc_out*"
