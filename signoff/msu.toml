@@ -3,7 +3,7 @@ design = "designs/msu.json"
 
 [files]
 synth = "build/synth/msu/msu.v"
-def = "build/msu/7_place.def"
+def = "build/msu/12_finish.def"
 gds = "build/msu/msu.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/msu_tile.json"
 
 [files]
 synth = "build/synth/msu_tile/msu_tile.v"
-def = "build/msu_tile/7_place.def"
+def = "build/msu_tile/12_finish.def"
 gds = "build/msu_tile/msu_tile.gds"
 
 [[mode]]
