@@ -35,18 +35,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Southbound buses, register to register across the tile edge
-set southbound_in [get_ports {acc_in[*] overlap_in[*] spill_in[*] scan_in[*]}]
+set southbound_in [get_ports {operand_in[*] acc_in[*] overlap_in[*] spill_in[*] scan_in[*]}]
 set_input_delay {*}$outside -max 200 $southbound_in
 set_input_delay {*}$outside -min 20 $southbound_in
-set southbound_out [get_ports {acc_out[*] overlap_out[*] spill_out[*] scan_out[*]}]
+set southbound_out [get_ports {operand_out[*] acc_out[*] overlap_out[*] spill_out[*] scan_out[*]}]
 set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 180}] $southbound_out
 set_output_delay {*}$outside -min -20 $southbound_out
-
-# Operand chain, which carries the new coefficient of slice 2 in the conversion cycle
-set_input_delay {*}$outside -max 740 [get_ports {operand_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {operand_in[*]}]
-set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - 720}] [get_ports {operand_out[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {operand_out[*]}]
 
 # Setup bus, decoded after its register
 set_input_delay {*}$outside -max 320 [get_ports {setup_in[*]}]

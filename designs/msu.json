@@ -13,6 +13,7 @@
     "rtl/msu_setup.sv",
     "rtl/msu_digit.sv",
     "rtl/msu_overflow.sv",
+    "rtl/msu_last_coefficient.sv",
     "rtl/msu_checkpoint.sv",
     "rtl/msu_sequencer.sv",
     "rtl/msu_axi_slave.sv",

@@ -94,8 +94,7 @@ A tile edge is crossed in one of three ways. Most buses go from a register
 in one tile to a register, or to the accumulate tree, in the neighbouring
 tile. The broadcasts run north from the top through every tile to a copy
 register in each. In the conversion cycle the low conversion sum crosses
-north and the new coefficient of slice 2 crosses south, both
-combinationally.
+north combinationally.
 
 Crossing allowance
 ~~~~~~~~~~~~~~~~~~
@@ -118,14 +117,10 @@ Budgets
      - inside up to the output pin (ps)
      - input delay, max / min (ps)
      - output delay in func, max / min (ps)
-   * - ``acc``, ``overlap``, ``spill``, ``scan``
+   * - ``operand``, ``acc``, ``overlap``, ``spill``, ``scan``
      - 180
      - 200 / 20
      - 693 / -20
-   * - ``operand``
-     - 720
-     - 740 / 20
-     - 153 / -20
    * - ``setup``
      - 300
      - 320 / 20
@@ -150,7 +145,7 @@ buffer and the wire across the channel.
 Register to register buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``acc``, ``overlap``, ``spill`` and ``scan`` leave slice 2 of a
+``operand``, ``acc``, ``overlap``, ``spill`` and ``scan`` leave slice 2 of a
 tile straight from their registers and enter slice 0 of the tile below.
 The driving tile gets 180 ps for the clock-to-output time of the register,
 the wire to the south edge and the port buffer. Synthesis needs about 175 ps
@@ -189,11 +184,8 @@ Conversion
 
 In the conversion cycle slice 0 of tile t+1 forms its low conversion sum
 from its own registers and sends it north as ``convert_out``. Slice 2 of tile
-t adds its own overlap and carry to it, loads the result into its value and
-operand registers, and drives it south on ``operand_out``, where only the
-top's digit register takes it, at tile 15. Tile t+1 ignores ``operand_in``
-in that cycle, but the timer still sees the path into its operand chain
-register, so the budget covers it.
+t adds its own overlap and carry to it and loads the result into its value
+and operand registers.
 
 .. list-table::
    :header-rows: 1
@@ -204,19 +196,17 @@ register, so the budget covers it.
      - 500
    * - crossing north
      - 20
-   * - tile t, ``convert_in`` through slice 2 to ``operand_out``
-     - 200
-   * - crossing south
-     - 20
-   * - tile t+1, ``operand_in`` to the operand register, setup included
-     - 133
+   * - tile t, ``convert_in`` to the registers of slice 2, setup included
+     - 353
    * - total, with 27 ps of uncertainty
      - 900
 
 The carry of each slice stays in that slice, so no loop runs through two
 tiles. The first version of the conversion sent the carry of slice 2 south
 and the finished coefficient back north, a loop of two tiles that missed by
-46 ps at the unit after routing (run ``route-2``).
+46 ps at the unit after routing (run ``route-2``). The top forms x47 for its
+digit register from the registered rows of tile 15, so nothing leaves tile 15
+and returns to it in one cycle either.
 
 Top side
 ~~~~~~~~
@@ -224,8 +214,7 @@ Top side
 The top meets tile 15 with the mirror of these budgets. It launches the
 broadcasts to arrive at the south pins of tile 15 by 120 ps and no earlier
 than 20 ps, drives ``setup_in`` by 320 ps and ``convert_in`` (the register L)
-by 520 ps, and receives the southbound buses 200 ps after its mean clock,
-``operand_out`` 740 ps after it.
+by 520 ps, and receives the southbound buses 200 ps after its mean clock.
 
 Exceptions
 ----------

@@ -29,7 +29,7 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
    * - R3
      - Loading the digit register from the operand chain head after conversion makes a squaring 101 cycles.
      - serious
-     - In the conversion cycle tile 15 drives its new coefficient x47 on the operand chain head, and the top's digit register takes it in the same cycle.
+     - The top forms x47 itself in the conversion cycle, from the registered rows of tile 15 and a copy of the four table entries that the final fold uses there, and loads it into the digit register.
      - Bench run workload prints cycles_per_squaring.
    * - R4
      - With a divider toggle that reset does not set, axi_clk may rise on the core edges where the fabric's clock does not, and AWADDR is sampled 900 ps early.

@@ -174,6 +174,12 @@ because all its inputs are zero: there is nothing above tile 0 and table
 slice 0 is 0, so c(-1) = 0. Only the 22 bits of cj cross from a slice to the
 one above, and every carry stays in the slice that forms it.
 
+The top needs x47 in its digit register at the end of the conversion cycle,
+for the first digit of the next squaring. It forms x47 itself, with the same
+conversion logic, from the registered rows R47 and V47 of tile 15, its own
+L and e, and a copy of table entries 0 to 3 of slice 47 that it writes along
+with the tile's. No path leaves tile 15 and returns into it within the cycle.
+
 The result X is congruent to the square, and X < 2^1057. The model checks
 it against a direct modular square, on random moduli and values and on
 M = 2^1023 + 1, M = 2^1024 - 1 and all-ones coefficients, with the rows
@@ -211,8 +217,8 @@ cycle in which the tiles act on it.
      - trees registered (fold of O(47)), overflow copy loads e
      - O broadcast
    * - 98
-     - conversion into the value and the operand copy; tile 15 drives x47 on the operand chain head
-     - L sent to tile 15, digit register loads x47 from the chain head; O cleared
+     - conversion into the value and the operand copy
+     - L sent to tile 15; x47 formed again in the top and loaded into the digit register; O cleared
 
 B of the next squaring follows 98, so a squaring takes exactly 100 cycles, the
 bound 2 * 1056 / 22 + 4. The digit for pass 48 is 0 because the operand chain
@@ -297,9 +303,6 @@ to slice j-1 and keeps its carry. The slice adds the low 22 bits from the
 slice below, its own V and that carry into its new coefficient, which the
 value and the operand copy take. Slice 2 takes the low bits from the
 conversion bus of the tile below, which the top drives with L in tile 15.
-In the conversion cycle a tile drives the new coefficient of slice 2 on
-``operand_out`` in place of the operand copy, so that tile 15 hands x47 to
-the top's digit register.
 
 The setup bus carries a strobe, a target, a distance and 23 bits of data.
 The distance is 47 - j for coefficient j. Each tile registers the bus; if the
@@ -322,7 +325,7 @@ the same x, and every northbound bus does the reverse. Pins are on M5.
    * - ``operand``
      - south
      - 23
-     - operand copy of slice 2, or its new coefficient in the conversion cycle
+     - operand copy of slice 2
    * - ``acc``
      - south
      - 44
@@ -387,7 +390,10 @@ Top
      - overflow adder and register, the final split into e and L
    * - digit
      - core_clk
-     - digit register, from the operand chain head
+     - digit register, from the operand chain head or from x47
+   * - last coefficient
+     - core_clk
+     - copy of table entries 0 to 3 of slice 47, and x47 formed from the registered rows of tile 15
    * - setup
      - core_clk
      - setup bus driver, pending-write counter

@@ -73,6 +73,7 @@ module msu
 
   // Tile edge buses, indexed by the tile below the edge: southbound bus t
   // enters tile t, northbound bus t+1 enters tile t, and index 16 meets the top.
+  logic [COEFF_BITS-1:0]             top_coefficient;
   logic [TILES:0][COEFF_BITS-1:0]    operand_bus;
   logic [TILES:0][ACC_BUS-1:0]       acc_bus;
   logic [TILES:0][OVERLAP_BUS-1:0]   overlap_bus;
@@ -209,6 +210,18 @@ module msu
     .low_part(convert_bus[TILES])
   );
 
+  // coefficient 47 for the digit register in the conversion cycle
+  msu_last_coefficient u_last_coefficient (
+    .clk(clk),
+    .scan_en(scan_en),
+    .setup(setup_bus[TILES]),
+    .acc(acc_bus[TILES]),
+    .overlap(overlap_bus[TILES]),
+    .overflow(overflow_bus[TILES]),
+    .low_part(convert_bus[TILES]),
+    .coefficient(top_coefficient)
+  );
+
   // digit register
   msu_digit u_digit (
     .clk(clk),
@@ -216,6 +229,7 @@ module msu
     .load_head(digit_from_head),
     .load_top(digit_from_top),
     .chain_head(operand_bus[TILES]),
+    .top_coefficient(top_coefficient),
     .digit(digit)
   );
 

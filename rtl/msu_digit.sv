@@ -7,6 +7,7 @@ module msu_digit
   input  logic                  load_head,
   input  logic                  load_top,
   input  logic [COEFF_BITS-1:0] chain_head,
+  input  logic [COEFF_BITS-1:0] top_coefficient,
   output logic [COEFF_BITS-1:0] digit
 );
 
@@ -19,9 +20,9 @@ module msu_digit
     .gated_clk(digit_clk)
   );
 
-  // take the chain head, which carries x47 in the conversion cycle
+  // take x47 in the conversion cycle, the chain head otherwise
   always_ff @(posedge digit_clk) begin
-    digit <= chain_head;
+    digit <= load_top ? top_coefficient : chain_head;
   end
 
 endmodule

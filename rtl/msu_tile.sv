@@ -157,8 +157,7 @@ module msu_tile
   end
 
   // drive the south edge from slice 2
-  // in the conversion cycle the chain head carries the new coefficient of slice 2, which the top's digit register takes
-  assign operand_out = control_q[CTRL_CONVERT] ? result[2] : operand[2];
+  assign operand_out = operand[2];
   assign acc_out = acc[2];
   assign spill_out = spill[2];
   assign overlap_out = {overlap[2], overlap[1]};

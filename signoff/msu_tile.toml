@@ -42,10 +42,6 @@ name = "convert_in*"
 input_ns = [0.02, 0.52]
 
 [[timing.port]]
-name = "operand_in*"
-input_ns = [0.02, 0.74]
-
-[[timing.port]]
 name = "overflow_in*"
 input_ns = [0.02, 0.72]
 
@@ -67,7 +63,7 @@ output_ns = [0.0, 0.373]
 
 [[timing.port]]
 name = "operand_out*"
-output_ns = [0.0, 0.153]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name = "acc_out*"
