@@ -24,7 +24,7 @@ proc north_to_south {insts} {
 # Drive SINKS from a new buffer on PARENT, placed at their centre
 proc add_buffer {name master parent sinks} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set x 0
   set y 0
