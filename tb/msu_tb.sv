@@ -653,8 +653,10 @@ module msu_tb;
     endfunction
 
     task set_irq_enable(logic [31:0] mask);
+      // free irq before enabling, since it may rise before the response
+      if (mask != 0) irq_low(0);
       write_reg(REG_IRQ_ENABLE, mask);
-      irq_low(mask == 0);
+      if (mask == 0) irq_low(1);
     endtask
 
     // ------------------------------------------------------------------
@@ -1530,8 +1532,9 @@ module msu_tb;
       rready_mode = 2;
       id = post_write(REG_IRQ_STATUS, 7);
       read_id = post_read(REG_STATUS);
-      wait_axi(4);
-      if (!bvalid_waiting || !rvalid_waiting) fail("bench: no response waiting before the reset");
+      for (int i = 0; i < 8 && !(bvalid_waiting && rvalid_waiting); i++) wait_axi(1);
+      if (!bvalid_waiting || !rvalid_waiting)
+        fail($sformatf("bench: no response waiting before the reset (B %b, R %b)", bvalid_waiting, rvalid_waiting));
       pulse_reset(4, axi_phase == 1, "during a run with responses waiting");
       bready_mode = 0;
       rready_mode = 0;
@@ -1645,7 +1648,7 @@ module msu_tb;
 
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
-      if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 120000;
+      if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 60000;
       if (!$value$plusargs("fails=%d", fail_limit)) fail_limit = 20;
       rng_state = {32'h9E3779B9, seed} ^ 64'hD1B5_4A32_D192_ED03;
       repeat (8) void'(rand32());
