@@ -41,7 +41,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +phase=0",
+      "+test=random +seed=11 +phase=1",
+      "+test=extreme +phase=0",
+      "+test=long +seed=23 +phase=1",
+      "+test=checkpoint +phase=0",
+      "+test=axi +seed=5 +phase=1",
+      "+test=reset +seed=7 +phase=0",
+      "+test=reset +seed=8 +phase=1 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=setup +seed=3 +phase=1",
+      "+test=random +seed=12 +phase=0"
     ]
   },
   "spec": "doc/plan.rst",
