@@ -125,10 +125,14 @@ register, whose contents are undefined after power-up.
 Register map
 ------------
 
-Addresses are byte addresses. Every register is 32 bits wide. An access to an
+Addresses are byte addresses. Every register is 32 bits wide, and
+``ITERATIONS``, ``INTERVAL``, ``COMPLETED`` and ``CHECKPOINT_INDEX`` use all
+32 bits. A write takes effect, and a read samples the register, at the
+axi_clk edge after the one at which the slave holds both address and data,
+or the read address. An access to an
 address that is not listed, including one whose two low bits are not zero,
 gets SLVERR, and a read of it returns 0. A write whose WSTRB is not all ones
-gets SLVERR and has no effect. Bits not listed read as 0 and are ignored on
+gets SLVERR and has no effect. These responses do not set IRQ_STATUS.ERROR. Bits not listed read as 0 and are ignored on
 writes. A write to a read-only register has no effect and gets OKAY, and a
 read of a write-only register returns 0.
 
@@ -223,7 +227,8 @@ To write, set ``SETUP_INDEX`` to the first coefficient and the target (0 to
 25 for a table entry, 31 for the value), then write ``SETUP_DATA`` once for
 each coefficient. Each write of ``SETUP_DATA`` sends its data to the
 coefficient and target that ``SETUP_INDEX`` names, and then adds 1 to the
-coefficient field (47 wraps to 0). Table slices take bits 21:0 of the data.
+coefficient field. The field wraps from 47 to 0, and from 63 to 0 when it
+was set above 47. Table slices take bits 21:0 of the data.
 A coefficient above 47 or a target from 26 to 30 writes nothing, but the
 write succeeds. A write reaches its tile within 20 core cycles.
 
@@ -238,8 +243,8 @@ Write ``ITERATIONS`` and ``INTERVAL``, then set START in ``CONTROL``. BUSY
 rises at once, and the run begins once every earlier setup write has reached
 its tile.
 The unit performs T squarings of the value. In steady state one squaring
-takes 100 core cycles. After squaring n, for n below T and divisible by C,
-the result is captured as a checkpoint while squaring n+1 runs. After the
+takes 100 core cycles. After squaring n, for n from 1 to T-1 and divisible by
+C, the result is captured as a checkpoint while squaring n+1 runs. After the
 last squaring the result is captured in the same way, converted, and BUSY
 falls. IRQ_STATUS.DONE is set at that point. A run with T = 0 captures the
 loaded value unchanged. ``COMPLETED`` counts the squarings of the current
@@ -249,8 +254,10 @@ Each captured value is converted to binary in place, which takes 48 core
 cycles. CHECKPOINT_VALID then rises, ``CHECKPOINT_INDEX`` takes n (T for the
 result) and IRQ_STATUS.CHECKPOINT is set. The value in ``CHECKPOINT0`` to
 ``CHECKPOINT33`` is the squaring result X with bits 1057 and above removed.
-X is congruent to x^(2^n) mod M for the loaded value x, and is below 2^1057,
-so X mod M is the exact result. Reduce it mod M in software. Setting RELEASE
+X is congruent to x^(2^n) mod M for the loaded value x. After at least one
+squaring X is below 2^1057, so X mod M is the exact result. Reduce it mod M
+in software. A run with T = 0 gives the loaded value with the same bits
+removed. Setting RELEASE
 in ``CONTROL`` clears CHECKPOINT_VALID and frees the register.
 
 When a checkpoint is due and the register still holds a valid checkpoint or
@@ -297,8 +304,8 @@ Write channel
 
 The slave accepts a write address and write data in either order or together.
 AWREADY is high while no write address is held, and WREADY while no write
-data is held. Once both are held, the write takes effect and BVALID rises in
-the next axi_clk cycle. BRESP is OKAY (0) or SLVERR (2) as above. The next
+data is held. Once both are held, the write takes effect and BVALID rises at
+the next axi_clk edge. BRESP is OKAY (0) or SLVERR (2) as above. The next
 address and data are accepted after the edge where BVALID and BREADY meet.
 
 Read channel
