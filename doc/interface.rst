@@ -127,9 +127,9 @@ Register map
 
 Addresses are byte addresses. Every register is 32 bits wide, and
 ``ITERATIONS``, ``INTERVAL``, ``COMPLETED`` and ``CHECKPOINT_INDEX`` use all
-32 bits. A write takes effect, and a read samples the register, at the
-axi_clk edge after the one at which the slave holds both address and data,
-or the read address. An access to an
+32 bits. A write takes effect at the axi_clk edge after the last of its
+address and data handshakes, the edge at which BVALID rises. A read samples
+the register at the edge of its address handshake. An access to an
 address that is not listed, including one whose two low bits are not zero,
 gets SLVERR, and a read of it returns 0. A write whose WSTRB is not all ones
 gets SLVERR and has no effect. These responses do not set IRQ_STATUS.ERROR. Bits not listed read as 0 and are ignored on
