@@ -57,6 +57,8 @@ proc tile_instances {} {
 }
 
 # placement
+set port_buffer BUFx4f_ASAP7_75t_L
+set clock_port clk
 set place_density 0.70
 
 # clock tree: the top's registers by the tree builder, the tiles by the trunk, the top delayed

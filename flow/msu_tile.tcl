@@ -41,6 +41,8 @@ set scan_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_strip_buffer BUFx8_ASAP7_75t_L
 
 # placement
+set port_buffer BUFx4f_ASAP7_75t_L
+set clock_port clk
 set place_density 0.80
 
 # clock tree

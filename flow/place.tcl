@@ -4,7 +4,10 @@ source flow/setup.tcl
 open_stage 6_scan_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# Place again for timing from the first placement
+# Buffer the ports that meet logic, then place again for timing
+source flow/port_buffers.tcl
+buffer_logic_ports $port_buffer [list $clock_port]
+connect_supplies
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 
