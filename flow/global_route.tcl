@@ -15,7 +15,7 @@ report_stage "global route"
 # Repair on the routed wires and update the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -4,10 +4,7 @@ source flow/setup.tcl
 open_stage 6_scan_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# Buffer the ports that meet logic, then place again for timing
-source flow/port_buffers.tcl
-buffer_logic_ports $port_buffer [list $clock_port]
-connect_supplies
+# Place again for timing from the first placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 
@@ -23,6 +20,12 @@ detailed_placement
 source flow/scan.tcl
 unstitch_chains
 stitch_chains $scan_chains
+
+# Buffer the ports that meet logic, now that the chains end where they will stay
+source flow/port_buffers.tcl
+buffer_logic_ports $port_buffer [list $clock_port]
+connect_supplies
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence {size vt_swap}
 detailed_placement

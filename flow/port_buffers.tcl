@@ -19,8 +19,8 @@ proc buffer_logic_ports {master clock_ports} {
     # add the buffer and a net between it and the logic or the port
     set name "port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
     set buffer [odb::dbInst_create $block $library_master $name]
-    set inner [odb::dbNet_create $block "${name}_net"]
     if {[$bterm getIoType] eq "INPUT"} {
+      set inner [odb::dbNet_create $block "${name}_net"]
       foreach iterm [$net getITerms] {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
           $iterm disconnect
@@ -30,6 +30,13 @@ proc buffer_logic_ports {master clock_ports} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
+      # the port keeps a net of its own name, so that no net is named after a port it does not reach
+      $net rename "${name}_net"
+      set namesake [$block findNet [$bterm getName]]
+      if {$namesake ne "NULL"} {
+        $namesake rename "${name}_namesake"
+      }
+      set inner [odb::dbNet_create $block [$bterm getName]]
       $bterm disconnect
       $bterm connect $inner
       [$buffer findITerm A] connect $net

@@ -17,7 +17,7 @@ report_stage "before repair"
 # Repair limits, then setup at SS and hold at both corners
 repair_design
 estimate_wires
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 estimate_wires
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
