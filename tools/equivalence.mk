@@ -7,6 +7,9 @@ EQUIV_DIR := $(shell readlink -f build)/equivalence
 EQUIV_JOB := tools/equivalence.yaml
 EQUIV_NETLIST := tools/equivalence_netlist.py
 
+# The last netlist of the layout flow, after routing and fill
+EQUIV_STAGE ?= 12_finish
+
 # Cell functions from the slow corner of every flavour
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
@@ -48,7 +51,7 @@ $(EQUIV_DIR)/$(1)/in/ref.v: $$(EQUIV_RTL_$(1))
 	  --findings $(EQUIV_DIR)/$(1)/findings.txt -o $$@ $$(EQUIV_RTL_$(1)) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
 
-$(EQUIV_DIR)/$(1)/in/net.v: build/$(1)/7_place.v $(EQUIV_NETLIST)
+$(EQUIV_DIR)/$(1)/in/net.v: build/$(1)/$(EQUIV_STAGE).v $(EQUIV_NETLIST)
 	@mkdir -p $$(@D)
 	python3 $(EQUIV_NETLIST) $$< $$@ --remove-port $$(EQUIV_SCAN_OUTPUT) $$(addprefix --drop-cell ,$$(EQUIV_PHYSICAL_CELLS))
 
@@ -60,7 +63,7 @@ $(EQUIV_DIR)/$(1)/job.yaml: $(EQUIV_JOB) tools/equivalence.mk
 # Only the checker's exit 0 passes, so a difference and no answer both fail
 equivalence-$(2): $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_DIR)/$(1)/in/net.v $(EQUIV_DIR)/$(1)/job.yaml
 	@rm -f $(EQUIV_DIR)/$(1)/report.json $(EQUIV_DIR)/$(1)/eqcheck.log
-	@echo "equivalence: $(1) placed netlist against the RTL"
+	@echo "equivalence: $(1) netlist of stage $(EQUIV_STAGE) against the RTL"
 	@cd $(EQUIV_DIR)/$(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; \
 	  grep -h "Verdict" run.log | sed "s/^.*\[eqcheck\] //"; \
 	  test $$$$status -eq 0 || { tail -20 run.log; echo "equivalence: $(1) failed, exit $$$$status"; }; \
