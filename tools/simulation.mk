@@ -18,9 +18,9 @@ reset-x-fails:
 	cd build/reset_x && ! $(SIM) --top msu_reset_x_tb $(RESET_X_FILES)
 	@echo "reset-x-fails: the check failed on the broken copy, as it must"
 
-# Scan flush through every chain of the placed netlists
-SCAN_TILE_NETLIST ?= build/msu_tile/7_place.v
-SCAN_UNIT_NETLIST ?= build/msu/7_place.v
+# Scan flush through every chain of the finished netlists
+SCAN_TILE_NETLIST ?= build/msu_tile/12_finish.v
+SCAN_UNIT_NETLIST ?= build/msu/12_finish.v
 SCAN_CELLS = build/scan/cells
 SCAN_SIM = poppy sim --threads 4 -nospecify --top scan_flush_tb
 
