@@ -6,10 +6,10 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: test function early floorplan-check floorplan-check-fails
+.PHONY: test function early routed-checks floorplan-check floorplan-check-fails
 
 # Everything that CI runs, in the order that fails soonest
-test: function reset-x reset-x-fails layout early floorplan-check floorplan-check-fails scan-flush scan-flush-fails equivalence
+test: function reset-x reset-x-fails routed early routed-checks floorplan-check floorplan-check-fails scan-flush scan-flush-fails equivalence
 	@echo "test: all checks passed"
 
 # Bench, coverage and mutants of both levels under the sign-off command
@@ -24,12 +24,23 @@ early: build/msu_tile/7_place.def build/msu/7_place.def
 	  signoff run signoff/$$level.toml --early build/$$level/7_place.def -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
-# Floorplan and scan targets of the placed layouts
-floorplan-check: build/msu_tile/7_place.def build/msu/7_place.def build/msu_tile/msu_tile.lef
+# Constraints, macros, supplies, routing and slack of the routed layouts; a miss
+# fails unless the pending list names it
+ROUTED_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
+routed-checks: build/msu_tile/msu_tile.gds build/msu/msu.gds
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$$level.routed || exit 1; \
+	done
+
+# Floorplan and scan targets: utilization as placed, the rest on the finished layouts
+floorplan-check: build/msu_tile/7_place.def build/msu_tile/12_finish.def build/msu/12_finish.def build/msu_tile/msu_tile.lef
 	python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
-	  --lef $(TILE_LEFS) --utilization 72 --aspect 4 6 --pin-layer M5 --chains 8 \
+	  --lef $(TILE_LEFS) --utilization 72 --utilization-tolerance 5 --aspect 4 6 --pin-layer M5 --chains 8 \
 	  --settings flow/msu_tile.tcl --top-layer M6
-	python3 scripts/check_floorplan.py --level msu --def build/msu/7_place.def \
+	python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/12_finish.def \
+	  --lef $(TILE_LEFS) --aspect 4 6 --pin-layer M5 --chains 8 \
+	  --settings flow/msu_tile.tcl --top-layer M6
+	python3 scripts/check_floorplan.py --level msu --def build/msu/12_finish.def \
 	  --lef $(TILE_LEFS) build/msu_tile/msu_tile.lef --most-height-over-width 6 --tiles 16 --most-channel 10 \
 	  --settings flow/msu.tcl --top-layer M7
 
