@@ -63,3 +63,21 @@ record of its own beside this table.
      - 11 edges, free tracks
      - 0
      - 50,588 in 124.848 x 491.670
+   * - :doc:`route-3`
+     - msu_tile
+     - GDS and full sign-off
+     - +2.4 (sign-off)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 2,369 in 121.392 x 24.840
+   * - :doc:`route-3`
+     - msu
+     - GDS
+     - +10.2 (router)
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - -
