@@ -8,6 +8,7 @@ include tools/layout.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include test.mk
+include signoff.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
@@ -88,7 +89,7 @@ build/$(1)/12_finish.odb build/$(1)/12_finish.def build/$(1)/12_finish.v build/$
 	$$(call timed,$(1),$$(call pnr_run,$(1),finish,12_finish),12_finish)
 
 build/$(1)/$(1).gds: build/$(1)/12_finish.def flow/gds.py $(5)
-	$$(call timed,$(1),DESIGN=$(1) DEF=$$< GDS=$$@ LEFS="$$(CELL_LEFS) $(6)" CELL_GDS="$$(CELL_GDS) $(5)" \
+	$$(call timed,$(1),DESIGN=$(1) DEF=$$< GDS=$$@ LEFS="$$(CELL_LEFS) $(6)" CELL_GDS="$$(CELL_GDS)" BLOCK_GDS="$(5)" \
 	  klayout -zz -r flow/gds.py > build/$(1)/gds.log 2>&1 || { tail -5 build/$(1)/gds.log; exit 1; },gds)
 	@tail -1 build/$(1)/gds.log
 endef

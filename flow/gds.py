@@ -32,6 +32,20 @@ top = layout.cell(design)
 if top is None:
     fail(f"no cell {design} in the DEF")
 
+# Replace each hard block's abstract with its whole layout, read apart so that
+# none of its cells merges with a cell of the same name in this level
+for path in os.environ.get("BLOCK_GDS", "").split():
+    block = pya.Layout()
+    block.read(path)
+    if len(block.top_cells()) != 1:
+        fail(f"{path} has {len(block.top_cells())} top cells")
+    source = block.top_cells()[0]
+    target = layout.cell(source.name)
+    if target is None:
+        fail(f"no instance of {source.name} in the DEF")
+    target.clear()
+    target.copy_tree(source)
+
 # Take a cell that came again with a block's GDS (renamed NAME$1) as the first one, where both
 # hold the same shapes; vias of the same name may differ and stay apart
 def same_shapes(first, second):

@@ -31,8 +31,8 @@ set pin_length 0.216
 # The M7 offset follows the tile's M5 strap offset, so that the via stacks in the channels
 # stay off the columns of the tile pins.
 set m7_strap [dict create width 0.16 spacing 0.072 pitch 10.8 offset [expr {$side_margin + 0.26}]]
-set m8_strap {width 0.8 spacing 0.5 pitch 30.0 offset 2.0}
-set m9_strap {width 1.6 spacing 1.0 pitch 30.0 offset 4.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 15.0 offset 2.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 15.0 offset 4.0}
 
 # scan
 set scan_chains 8

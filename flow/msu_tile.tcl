@@ -54,12 +54,12 @@ set cts_cluster_diameter 30
 
 # timing repair
 set repair_wires placement
-set repair_setup_margin 5
+set repair_setup_margin 20
 set repair_hold_margin 5
 
 # global route
 set route_adjustments {M2-M3 0.30 M4-M6 0.20}
-set route_setup_margin 0
+set route_setup_margin 10
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -19,7 +19,7 @@ add_pdn_stripe -grid unit -layer M7 {*}[strap_options $m7_strap]
 add_pdn_stripe -grid unit -layer M8 {*}[strap_options $m8_strap]
 add_pdn_stripe -grid unit -layer M9 {*}[strap_options $m9_strap]
 add_pdn_connect -grid unit -layers {M1 M2}
-add_pdn_connect -grid unit -layers {M2 M7}
+add_pdn_connect -grid unit -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid unit -layers {M7 M8}
 add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch {0.114 0.114}
 
