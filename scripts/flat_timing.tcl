@@ -1,0 +1,128 @@
+# Unit timing at one corner, flat or on the tile's views
+
+set corner $::env(CORNER)
+set out $::env(OUT)
+set tile_view $::env(TILE_VIEW)
+file mkdir $out
+file delete -force $out/summary.tsv
+puts "flat_timing: unit at $corner, tiles as $tile_view, into $out"
+
+if {[catch {
+
+  # Read the cells of both flavours
+  suppress_msg 1212
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach flavour {LVT SLVT} {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_${flavour}_${corner}_nldm_2*.lib*]] {
+      read_liberty $file
+    }
+  }
+
+  # Link the unit, with the tiles as netlists or as their views
+  if {$tile_view eq "netlist"} {
+    read_verilog $::env(TILE_NETLIST)
+  } else {
+    read_liberty $::env(TILE_LIB)
+  }
+  read_verilog $::env(UNIT_NETLIST)
+  link_design msu
+  set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == msu_tile" *] { get_full_name $cell }]]
+  if {[llength $tiles] != 16} {
+    error "found [llength $tiles] tile instances, not 16"
+  }
+  puts "flat_timing: linked [sta::network_leaf_instance_count] cells and [llength $tiles] tiles"
+
+  # Annotate the unit, then each tile under its own path
+  read_spef $::env(UNIT_SPEF)
+  if {$tile_view eq "netlist"} {
+    foreach tile $tiles {
+      read_spef -path $tile $::env(TILE_SPEF)
+    }
+  }
+  puts "flat_timing: parasitics read"
+
+  # Read the functional constraints after the tree is built
+  set ::clock_tree_built 1
+  source constraints/msu_func.sdc
+  set_propagated_clock [all_clocks]
+
+  # Read the unit's parasitics again, since set_load in the SDC came after them
+  read_spef $::env(UNIT_SPEF)
+
+  # Write the worst paths
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $out/setup.rpt
+  report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $out/hold.rpt
+  set figures {}
+  foreach {side name} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "no $name path"
+    }
+    lappend figures ${name}_slack_ps [format %.2f [get_property $path slack]]
+    lappend figures ${name}_endpoint [get_full_name [get_property $path endpoint]]
+  }
+  puts "flat_timing: worst setup [dict get $figures setup_slack_ps] ps, hold [dict get $figures hold_slack_ps] ps"
+
+  # Record the slack of every tile port, on the leaf pins just inside it where the tile is flat
+  set channel [open $out/boundary.tsv w]
+  puts $channel "pin\tdirection\tsetup_ps\thold_ps"
+  foreach tile $tiles {
+    foreach pin [get_pins -of_objects [sta::find_instance $tile]] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {[string match */clk $name]} {
+        continue
+      }
+      if {$tile_view eq "netlist"} {
+        set want [expr {$direction eq "input" ? "input" : "output"}]
+        set inside [get_pins -quiet -of_objects [sta::find_net $name] -filter "direction == $want"]
+      } else {
+        set inside [list $pin]
+      }
+      set setup {}
+      set hold {}
+      foreach leaf $inside {
+        lappend setup [get_property $leaf slack_max]
+        lappend hold [get_property $leaf slack_min]
+      }
+      set setup [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "none"}]
+      set hold [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : "none"}]
+      puts $channel "$name\t$direction\t$setup\t$hold"
+    }
+  }
+  close $channel
+  puts "flat_timing: wrote $out/boundary.tsv"
+
+  # Record the clock arrival at every flop and at each tile's first clock cell
+  if {$tile_view eq "netlist"} {
+    set channel [open $out/clock.tsv w]
+    puts $channel "kind\tpin\tlate_ps\tearly_ps"
+    set flops 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      puts $channel "flop\t[get_full_name $pin]\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+      incr flops
+    }
+    foreach tile $tiles {
+      foreach leaf [get_pins -of_objects [sta::find_net $tile/clk] -filter "direction == input"] {
+        puts $channel "entry\t[get_full_name $leaf]\t[get_property $leaf arrival_max_rise]\t[get_property $leaf arrival_min_rise]"
+      }
+    }
+    close $channel
+    lappend figures flops $flops
+    puts "flat_timing: wrote $out/clock.tsv, $flops flops"
+  }
+
+  # Write the figures last, so that a session that stops early leaves none
+  set channel [open $out/summary.tsv w]
+  puts $channel "corner\t$corner"
+  puts $channel "tiles\t$tile_view"
+  dict for {key value} $figures {
+    puts $channel "$key\t$value"
+  }
+  close $channel
+
+} error]} {
+  puts "flat_timing: FAIL $error"
+  exit 1
+}
+puts "flat_timing: done"

@@ -1,0 +1,127 @@
+# Sign-off and the targets that the sign-off command does not measure
+
+TARGETS_DIR ?= build/targets
+TARGET_SIGNOFF ?= build/signoff
+TARGET_VIEWS ?= build/msu_tile
+TARGET_STA = sta -no_init -threads 4 -exit
+TILE_FINAL = $(TARGET_SIGNOFF)/msu_tile/layout/final.v
+UNIT_FINAL = $(TARGET_SIGNOFF)/msu/layout/final.v
+UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
+
+.PHONY: signoff signoff-tile signoff-unit targets
+.PHONY: flat-timing flat-timing-fails boundary-slack boundary-slack-fails
+.PHONY: slvt-share slvt-share-fails clock-tree clock-tree-fails ir-drop ir-drop-fails
+
+# Rebuild both levels, sign them off, then run every check of the project's own.
+# A level's OPEN verdict passes here, FAIL and ERROR do not.
+SIGNOFF_STEPS = signoff-tile signoff-unit targets reset-x reset-x-fails scan-flush scan-flush-fails \
+  floorplan-check floorplan-check-fails
+signoff:
+	$(MAKE) --no-print-directory routed
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-tile:
+	signoff run signoff/msu_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-unit:
+	signoff run signoff/msu.toml -j $(SIGNOFF_JOBS)
+
+# The five targets and their failing cases, on the last sign-off run of each level
+targets:
+	@failed=""; \
+	for step in flat-timing flat-timing-fails boundary-slack boundary-slack-fails slvt-share slvt-share-fails \
+	  clock-tree clock-tree-fails ir-drop ir-drop-fails; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "targets: FAIL in$$failed"; exit 1; fi; \
+	echo "targets: every check passed"
+
+# Flat unit at one corner, each tile annotated under its instance
+$(TARGETS_DIR)/flat_%/summary.tsv: $(TILE_FINAL) $(UNIT_FINAL) $(TARGET_SIGNOFF)/msu_tile/parasitics/%.spef \
+  $(TARGET_SIGNOFF)/msu/parasitics/%.spef scripts/flat_timing.tcl $(UNIT_CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) TILE_VIEW=netlist TILE_NETLIST=$(TILE_FINAL) UNIT_NETLIST=$(UNIT_FINAL) \
+	  TILE_SPEF=$(TARGET_SIGNOFF)/msu_tile/parasitics/$*.spef UNIT_SPEF=$(TARGET_SIGNOFF)/msu/parasitics/$*.spef \
+	  $(TARGET_STA) scripts/flat_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@grep "^flat_timing:" $(@D).log
+
+# The unit at one corner on the tile's views, as the sign-off command times it
+$(TARGETS_DIR)/view_%/summary.tsv: $(UNIT_FINAL) $(TARGET_VIEWS)/msu_tile_%.lib $(TARGET_SIGNOFF)/msu/parasitics/%.spef \
+  scripts/flat_timing.tcl $(UNIT_CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) TILE_VIEW=liberty TILE_LIB=$(TARGET_VIEWS)/msu_tile_$*.lib UNIT_NETLIST=$(UNIT_FINAL) \
+	  UNIT_SPEF=$(TARGET_SIGNOFF)/msu/parasitics/$*.spef \
+	  $(TARGET_STA) scripts/flat_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@grep "^flat_timing:" $(@D).log
+
+# Setup at SS and hold at FF, flat
+flat-timing: $(TARGETS_DIR)/flat_SS/summary.tsv $(TARGETS_DIR)/flat_FF/summary.tsv
+	python3 scripts/check_flat_timing.py --setup $(TARGETS_DIR)/flat_SS --hold $(TARGETS_DIR)/flat_FF
+
+# The check must fail on a session that lost its hold figure, and on a setup limit of a whole cycle
+flat-timing-fails: $(TARGETS_DIR)/flat_SS/summary.tsv $(TARGETS_DIR)/flat_FF/summary.tsv
+	rm -rf $(TARGETS_DIR)/broken/flat_FF && mkdir -p $(TARGETS_DIR)/broken/flat_FF
+	grep -v "^hold_slack_ps" $(TARGETS_DIR)/flat_FF/summary.tsv > $(TARGETS_DIR)/broken/flat_FF/summary.tsv
+	! python3 scripts/check_flat_timing.py --setup $(TARGETS_DIR)/flat_SS --hold $(TARGETS_DIR)/broken/flat_FF
+	! python3 scripts/check_flat_timing.py --setup $(TARGETS_DIR)/flat_SS --hold $(TARGETS_DIR)/flat_FF --least-setup 900
+	@echo "flat-timing-fails: the check failed on the broken session and the tighter limit, as it must"
+
+# Tile port slack on the views against flat, at every corner
+BOUNDARY_CORNERS = SS TT FF
+boundary-slack: $(foreach corner,$(BOUNDARY_CORNERS),$(TARGETS_DIR)/view_$(corner)/summary.tsv $(TARGETS_DIR)/flat_$(corner)/summary.tsv)
+	python3 scripts/check_boundary.py $(foreach corner,$(BOUNDARY_CORNERS),--compare $(TARGETS_DIR)/view_$(corner) $(TARGETS_DIR)/flat_$(corner))
+
+# The views against a copy of themselves must pass, and fail once one port's slack moves by 11 ps
+boundary-slack-fails: $(TARGETS_DIR)/view_SS/summary.tsv
+	rm -rf $(TARGETS_DIR)/doctored/view_SS && mkdir -p $(TARGETS_DIR)/doctored/view_SS
+	sed 's/^tiles\tliberty$$/tiles\tnetlist/' $(TARGETS_DIR)/view_SS/summary.tsv > $(TARGETS_DIR)/doctored/view_SS/summary.tsv
+	cp $(TARGETS_DIR)/view_SS/boundary.tsv $(TARGETS_DIR)/doctored/view_SS/boundary.tsv
+	python3 scripts/check_boundary.py --compare $(TARGETS_DIR)/view_SS $(TARGETS_DIR)/doctored/view_SS
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$3 != "Inf" && !moved { $$3 += 11; moved = 1 } 1' \
+	  $(TARGETS_DIR)/view_SS/boundary.tsv > $(TARGETS_DIR)/doctored/view_SS/boundary.tsv
+	! python3 scripts/check_boundary.py --compare $(TARGETS_DIR)/view_SS $(TARGETS_DIR)/doctored/view_SS
+	@echo "boundary-slack-fails: the check failed on the moved port, as it must"
+
+# SLVT share of the tile, the unit and the unit with its tiles
+slvt-share: $(TILE_FINAL) $(UNIT_FINAL)
+	python3 scripts/check_slvt.py --netlist msu_tile $(TILE_FINAL) --netlist msu $(UNIT_FINAL)
+
+# The check must fail on a tile netlist with every LVT cell swapped for its SLVT twin
+slvt-share-fails: $(TILE_FINAL) $(UNIT_FINAL)
+	mkdir -p $(TARGETS_DIR)/doctored
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(TILE_FINAL) > $(TARGETS_DIR)/doctored/msu_tile_all_slvt.v
+	! python3 scripts/check_slvt.py --netlist msu_tile $(TARGETS_DIR)/doctored/msu_tile_all_slvt.v --netlist msu $(UNIT_FINAL)
+	@echo "slvt-share-fails: the check failed on the swapped netlist, as it must"
+
+# Clock insertion and skew at SS, flat
+clock-tree: $(TARGETS_DIR)/flat_SS/summary.tsv
+	python3 scripts/check_clock_tree.py --session $(TARGETS_DIR)/flat_SS
+
+# The check must fail once one flop of tile 3 is clocked 400 ps late
+clock-tree-fails: $(TARGETS_DIR)/flat_SS/summary.tsv
+	rm -rf $(TARGETS_DIR)/doctored/flat_SS && mkdir -p $(TARGETS_DIR)/doctored/flat_SS
+	cp $(TARGETS_DIR)/flat_SS/summary.tsv $(TARGETS_DIR)/doctored/flat_SS/
+	awk -F'\t' -v OFS='\t' '$$1 == "flop" && $$2 ~ /^tile\[3\]\./ && !moved { $$3 += 400; moved = 1 } 1' \
+	  $(TARGETS_DIR)/flat_SS/clock.tsv > $(TARGETS_DIR)/doctored/flat_SS/clock.tsv
+	! python3 scripts/check_clock_tree.py --session $(TARGETS_DIR)/doctored/flat_SS
+	@echo "clock-tree-fails: the check failed on the late flop, as it must"
+
+# Static IR drop of the tile and the unit, added up for each rail
+IR_REPORTS = --report msu_tile $(TARGET_SIGNOFF)/msu_tile/report.json --report msu $(TARGET_SIGNOFF)/msu/report.json
+ir-drop:
+	python3 scripts/check_ir_drop.py $(IR_REPORTS)
+
+# The check must fail on a unit report without its VSS drop, and on a limit of 0.1%
+ir-drop-fails:
+	mkdir -p $(TARGETS_DIR)/doctored
+	sed 's|"drop/VSS"|"lost/VSS"|' $(TARGET_SIGNOFF)/msu/report.json > $(TARGETS_DIR)/doctored/msu_report.json
+	! python3 scripts/check_ir_drop.py --report msu_tile $(TARGET_SIGNOFF)/msu_tile/report.json \
+	  --report msu $(TARGETS_DIR)/doctored/msu_report.json
+	! python3 scripts/check_ir_drop.py $(IR_REPORTS) --most 0.1
+	@echo "ir-drop-fails: the check failed on the doctored report and the tighter limit, as it must"
