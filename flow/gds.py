@@ -32,37 +32,13 @@ top = layout.cell(design)
 if top is None:
     fail(f"no cell {design} in the DEF")
 
-# Replace each hard block's abstract with its whole layout, read apart so that
-# none of its cells merges with a cell of the same name in this level
+# Replace each hard block's abstract with its whole layout. Cells of the same
+# name in the block's GDS take the place of this level's, which is safe because
+# both come from the same libraries and via rules.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in os.environ.get("BLOCK_GDS", "").split():
-    block = pya.Layout()
-    block.read(path)
-    if len(block.top_cells()) != 1:
-        fail(f"{path} has {len(block.top_cells())} top cells")
-    source = block.top_cells()[0]
-    target = layout.cell(source.name)
-    if target is None:
-        fail(f"no instance of {source.name} in the DEF")
-    target.clear()
-    target.copy_tree(source)
-
-# Take a cell that came again with a block's GDS (renamed NAME$1) as the first one, where both
-# hold the same shapes; vias of the same name may differ and stay apart
-def same_shapes(first, second):
-    for layer in layout.layer_indexes():
-        if not (pya.Region(first.begin_shapes_rec(layer)) ^ pya.Region(second.begin_shapes_rec(layer))).is_empty():
-            return False
-    return True
-
-
-for cell in list(layout.each_cell()):
-    base, mark, number = cell.name.rpartition("$")
-    first = layout.cell(base) if mark and number.isdigit() else None
-    if first is None or not same_shapes(cell, first):
-        continue
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = first.cell_index()
-    layout.delete_cell(cell.cell_index())
+    layout.read(path, block_options)
 
 # Drop library cells that the design does not use
 for cell in list(layout.top_cells()):

@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 dict for {bus iterms} $tie_groups {
   set tie [odb::dbInst_create $block $tie_master tie_$bus]
-  set net [odb::dbNet_create $block tie_$bus]
+  set net [odb::dbNet_create $block tie_${bus}_net]
   [lindex [$tie getITerms] 0] connect $net
   set x 0
   foreach iterm $iterms {
