@@ -64,13 +64,19 @@ $(TARGETS_DIR)/view_%/summary.tsv: $(UNIT_FINAL) $(TARGET_VIEWS)/msu_tile_%.lib 
 flat-timing: $(TARGETS_DIR)/flat_SS/summary.tsv $(TARGETS_DIR)/flat_FF/summary.tsv
 	python3 scripts/check_flat_timing.py --setup $(TARGETS_DIR)/flat_SS --hold $(TARGETS_DIR)/flat_FF
 
-# The check must fail on a session that lost its hold figure, and on a setup limit of a whole cycle
+# The session must stop on a unit SPEF cut short, and the check must fail on a session that lost
+# its hold figure and on a setup limit of a whole cycle
 flat-timing-fails: $(TARGETS_DIR)/flat_SS/summary.tsv $(TARGETS_DIR)/flat_FF/summary.tsv
-	rm -rf $(TARGETS_DIR)/broken/flat_FF && mkdir -p $(TARGETS_DIR)/broken/flat_FF
+	rm -rf $(TARGETS_DIR)/broken && mkdir -p $(TARGETS_DIR)/broken/flat_FF
+	awk '/^\*D_NET/ { nets++ } nets <= 3000' $(TARGET_SIGNOFF)/msu/parasitics/SS.spef > $(TARGETS_DIR)/broken/msu_SS.spef
+	! CORNER=SS OUT=$(TARGETS_DIR)/broken/view_SS TILE_VIEW=liberty TILE_LIB=$(TARGET_VIEWS)/msu_tile_SS.lib \
+	  UNIT_NETLIST=$(UNIT_FINAL) UNIT_SPEF=$(TARGETS_DIR)/broken/msu_SS.spef \
+	  $(TARGET_STA) scripts/flat_timing.tcl > $(TARGETS_DIR)/broken/view_SS.log 2>&1
+	grep "^flat_timing: FAIL" $(TARGETS_DIR)/broken/view_SS.log
 	grep -v "^hold_slack_ps" $(TARGETS_DIR)/flat_FF/summary.tsv > $(TARGETS_DIR)/broken/flat_FF/summary.tsv
 	! python3 scripts/check_flat_timing.py --setup $(TARGETS_DIR)/flat_SS --hold $(TARGETS_DIR)/broken/flat_FF
 	! python3 scripts/check_flat_timing.py --setup $(TARGETS_DIR)/flat_SS --hold $(TARGETS_DIR)/flat_FF --least-setup 900
-	@echo "flat-timing-fails: the check failed on the broken session and the tighter limit, as it must"
+	@echo "flat-timing-fails: the session and the check failed on the broken inputs and the tighter limit, as they must"
 
 # Tile port slack on the views against flat, at every corner
 BOUNDARY_CORNERS = SS TT FF

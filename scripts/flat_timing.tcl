@@ -33,12 +33,15 @@ if {[catch {
   puts "flat_timing: linked [sta::network_leaf_instance_count] cells and [llength $tiles] tiles"
 
   # Annotate the unit, then each tile under its own path
-  read_spef $::env(UNIT_SPEF)
-  if {$tile_view eq "netlist"} {
-    foreach tile $tiles {
-      read_spef -path $tile $::env(TILE_SPEF)
+  proc read_parasitics {tiles} {
+    read_spef $::env(UNIT_SPEF)
+    if {$::env(TILE_VIEW) eq "netlist"} {
+      foreach tile $tiles {
+        read_spef -path $tile $::env(TILE_SPEF)
+      }
     }
   }
+  read_parasitics $tiles
   puts "flat_timing: parasitics read"
 
   # Read the functional constraints after the tree is built
@@ -46,13 +49,32 @@ if {[catch {
   source constraints/msu_func.sdc
   set_propagated_clock [all_clocks]
 
-  # Read the unit's parasitics again, since set_load in the SDC came after them
-  read_spef $::env(UNIT_SPEF)
+  # Read the parasitics again, since set_load in the SDC came after them. The tiles' files must
+  # follow the unit's each time, or every net that enters a tile loses its annotation.
+  read_parasitics $tiles
+
+  # Stop on any net with loads and no parasitics. Drivers of dangling nets have none in the SPEF.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare {}
+  foreach line [split $annotation \n] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] || ![regexp {Found (\d+) unannotated drivers} $annotation -> dangling]} {
+    error "[llength $bare] driven nets without parasitics, such as [lindex $bare 0]"
+  }
+  puts "flat_timing: every loaded net annotated, $dangling dangling drivers aside"
+  set figures [list dangling_drivers $dangling]
 
   # Write the worst paths
   report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $out/setup.rpt
   report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $out/hold.rpt
-  set figures {}
   foreach {side name} {max setup min hold} {
     set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
     if {$path eq ""} {
