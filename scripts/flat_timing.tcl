@@ -62,7 +62,9 @@ if {[catch {
       continue
     }
     set pin [sta::find_pin $name]
-    if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+    if {$pin in {"" NULL}} {
+      lappend bare $name
+    } elseif {[$pin net] ne "NULL" && [llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]]} {
       lappend bare $name
     }
   }
