@@ -112,4 +112,9 @@ VSS drop.
 The unit's own sign-off run fails its IR drop share (1.45% against 1%) and
 the tiles' minimum clock period at SS (-7.0 ps at every tile's clock pin).
 Neither is among these targets. ``make signoff`` had not yet run whole from
-a clean checkout when this record was written.
+a clean checkout when this record was written. Two of the earlier checks
+that it runs fail at commit ``962d7b8``: the scan flush bench no longer
+compiles, since it still connects ``carry_in``, which the tile lost with the
+conversion change, and the floorplan check traces none of the tile's eight
+chains in the placed layout, since each ``scan_in`` now reaches its first
+flop through a port buffer.
