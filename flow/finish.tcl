@@ -9,6 +9,16 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 
+# Drop the placement fences, which no later step uses. The open tools' placement
+# checker stops with a range error on a fence above the last tile.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Write the layout before extraction, which drops the router's patches
 save_stage 12_finish
 write_def $build/12_finish.def
