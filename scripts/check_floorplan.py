@@ -104,34 +104,55 @@ class Checker:
             self.failures += 1
 
 
+def is_buffer(design, component):
+    return design["components"][component][0].startswith(("BUF", "HB"))
+
+
+def behind_buffers(design, net_of_pin, net, depth=8):
+    """The nets that a net reaches directly or through buffers, itself first."""
+    nets = [net]
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            for component, pin in design["nets"].get(current, []):
+                if component != "PIN" and pin == "A" and is_buffer(design, component):
+                    output = net_of_pin.get((component, "Y"))
+                    if output and output not in nets:
+                        nets.append(output)
+                        following.append(output)
+        frontier = following
+    return nets
+
+
 def trace_chain(design, start_net, scan_in_pins, out_port):
-    """Follow a chain from a net through scan inputs; returns the flops and the last net."""
-    loads_by_net = design["nets"]
+    """Follow a chain from a net through scan inputs and the buffers between them."""
     net_of_pin = {}
-    for net, pins in loads_by_net.items():
+    for net, pins in design["nets"].items():
         for component, pin in pins:
             net_of_pin[(component, pin)] = net
     net = start_net
     flops = []
     seen = set()
     while True:
-        scan_loads = [(c, p) for c, p in loads_by_net.get(net, []) if p in scan_in_pins and c != "PIN"]
+        reached = behind_buffers(design, net_of_pin, net)
+        scan_loads = [c for each in reached for c, p in design["nets"].get(each, []) if p in scan_in_pins and c != "PIN"]
         if not scan_loads:
             break
-        component = scan_loads[0][0]
+        component = scan_loads[0]
         if component in seen:
-            return flops, None
+            return flops, False
         seen.add(component)
         flops.append(component)
         output = None
-        for pin in ("QN", "Q", "scan_out"):
+        for pin in ("QN", "Q"):
             if (component, pin) in net_of_pin:
                 output = net_of_pin[(component, pin)]
                 break
         if output is None:
             break
         net = output
-    ends = any(c == "PIN" and p == out_port for c, p in loads_by_net.get(net, []))
+    ends = any(("PIN", out_port) in design["nets"].get(each, []) for each in behind_buffers(design, net_of_pin, net))
     return flops, ends
 
 

@@ -25,7 +25,6 @@ module scan_flush_tb;
     .acc_in('0),
     .overlap_in('0),
     .spill_in('0),
-    .carry_in('0),
     .overflow_in('0),
     .digit_in('0),
     .setup_in('0),
