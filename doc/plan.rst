@@ -420,10 +420,11 @@ every such path is a timed path of one core cycle.
 Floorplan
 ---------
 
-The tile is a rectangle 122.256 um wide and 25.110 um tall (93 rows of
-0.27 um, 4.87 times as wide as tall). It was derived from the first
-synthesis: 1,965.6 um2 of cells and 174.2 um2 more for the scan flops, with
-the taps and the scan-enable tree, at 72% of the core. Slices 0, 1 and 2 lie
+The tile is a rectangle 121.392 um wide and 24.840 um tall (92 rows of
+0.27 um, 4.89 times as wide as tall). It was derived from the first
+synthesis: the cells, 174.2 um2 more for the scan flops, the taps and the
+scan-enable tree, at 72% of the core. Clock tree, repair and port buffers
+bring the routed tile to 81%. Slices 0, 1 and 2 lie
 in three bands from north to south, bit 0 of every band at the west, so the
 operand chain, the accumulator shift, the overlaps and the spill run straight
 south from band to band and from tile to tile. Every signal pin is on M5, on
@@ -434,7 +435,7 @@ are its power pins.
 
 The unit is one column of the sixteen tiles in R0, tile 0 at the north, with
 channels of 4.32 um and a control region 20.25 um tall under tile 15. Its
-outline is 124.848 um by 491.670 um (3.94 times as tall as wide). The control
+outline is 123.984 um by 487.350 um (3.93 times as tall as wide). The control
 region holds every cell of the top. The channels hold buffers only, and the
 channel above tile 0 holds the tie cells of its southbound inputs. The ports
 are on the south edge, and ``scan_in`` is on the north edge above the scan
