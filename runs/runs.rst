@@ -81,3 +81,21 @@ record of its own beside this table.
      - 0
      - 0
      - -
+   * - :doc:`route-4`
+     - msu_tile
+     - full sign-off, PASS
+     - +0.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2,385 in 121.392 x 24.840
+   * - :doc:`route-4`
+     - msu
+     - full sign-off, PASS
+     - +6.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
