@@ -20,7 +20,7 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
      - A slice tree of 34 rows sends about 30 carries out of column 21 within cycle A, and at slice 2 they cross the tile edge, about 100 ps outside any budget.
      - serious
      - Each slice tree is closed at 28 columns and columns 22 to 27 are registered as the overlap, which joins slice j+2 in the next pass. Every transfer between slices and tiles is flop to flop.
-     - The model asserts every row width (Arithmetic, Bounds). The tile's timing view is to show no arc from a southbound input to a southbound output.
+     - The model asserts every row width (Arithmetic, Bounds). The routed tile's slow view has no arc from a southbound input to a southbound output (run route-4).
    * - R2
      - A carry worth 2^1056 leaves slice 47 within cycle A and is lost; after the final fold coefficient 47 can reach 10,485,757, above 2^23 - 1.
      - serious
@@ -30,7 +30,7 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
      - Loading the digit register from the operand chain head after conversion makes a squaring 101 cycles.
      - serious
      - The top forms x47 itself in the conversion cycle, from the registered rows of tile 15 and a copy of the four table entries that the final fold uses there, and loads it into the digit register.
-     - Bench run workload prints cycles_per_squaring.
+     - Bench run workload prints cycles_per_squaring 100.
    * - R4
      - With a divider toggle that reset does not set, axi_clk may rise on the core edges where the fabric's clock does not, and AWADDR is sampled 900 ps early.
      - serious
@@ -50,12 +50,12 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
      - With FAx1 mapping the accumulate path is 944 to 1,091 ps, and only SLVT 4:2 compressors from XOR2xp5 fit, which the default dont-use list bars.
      - minor
      - Compressors are written as XOR and majority, the xp cells are allowed, and the tile outline is derived from the first synthesis.
-     - Placed timing at SS with scan flops, clock gates and derates; SLVT share of each level.
+     - The routed tile meets setup at SS with scan flops, clock gates and derates, by 0.7 ps in sign-off, with 25.3% SLVT (runs route-4 and targets-1).
    * - R8
      - The broadcast with LVT repeaters reaches 908 to 959 ps, and clock-gate enables from the raw pass control 875 to 925 ps.
      - minor
      - SLVT repeaters of BUFx12f class, the top's broadcast registers clocked early, and pass control registered in each tile.
-     - Placed and routed timing at SS and FF, flat across the hierarchy. Routed timing is still to run.
+     - Flat timing across the hierarchy: +2.9 ps setup at SS and +2.6 ps hold at FF, both inside tiles (run targets-1).
    * - R9
      - Folding both overflow rows adds 26 broadcast bits and a ninth tree level to fix a path that has slack.
      - minor
