@@ -15,7 +15,7 @@ test: function reset-x reset-x-fails routed early routed-checks floorplan-check 
 # Bench, coverage and mutants of both levels under the sign-off command
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$$level.function || exit 1; \
 	done
 
 # Constraints and taps of the placed layouts
