@@ -65,3 +65,8 @@ max = 44
 figure = "squaring_cycles_over_bound"
 value = "bench_cycles_per_squaring - (2112 / bench_bits_per_pass + 4)"
 max = 0
+
+# Unit outline fixed at RTL freeze, 123.984 x 487.350 um, sixteen tiles over the control region
+[[goal]]
+figure = "die_area_um2"
+max = 60423.7

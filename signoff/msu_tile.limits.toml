@@ -27,3 +27,8 @@ name = "*"
 modes = ["func", "capture"]
 period_ns = 0.9
 uncertainty_ns = [0.008, 0.027]
+
+# Tile outline fixed at RTL freeze, 121.392 x 24.840 um, 72% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 3015.4
