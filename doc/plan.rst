@@ -466,6 +466,137 @@ derived in the timing budgets page.
 Sizes
 -----
 
+Bits per pass
+~~~~~~~~~~~~~
+
+The sizing parameter is ``BITS_PER_PASS`` = b, the operand bits that one
+pass takes. The requirements plan for b = 22 and accept 11 to 44. With
+coefficients at a spacing of 22 bits, a digit must be half a coefficient,
+a whole one or two whole ones, so the structure admits b = 11, 22 and 44.
+At b = 11 each coefficient gives two digits, bits 0 to 10 and bits 11 to 22.
+At b = 44 a digit is a pair of coefficients, xj + 2^22 * x(j+1). Any other b
+in the range puts digit boundaries inside coefficients at offsets that
+change from pass to pass, and a digit would then have to add bits of two
+overlapping coefficients.
+
+A squaring runs 1056 / b passes, because the digits cover 48 coefficients of
+22 bits. Each pass takes two cycles, and the pass with digit 0, the
+conversion cycle and cycle B add four more, which gives the bound
+2 * 1056 / b + 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - passes
+     - cycles per squaring
+     - widest digit (bits)
+     - table entries and overflow bits
+   * - 11
+     - 96
+     - 196
+     - 12
+     - 15
+   * - 22
+     - 48
+     - 100
+     - 23
+     - 26
+   * - 44
+     - 24
+     - 52
+     - 46
+     - 48
+
+At every b the tile keeps three slices of one coefficient each. The
+accumulator moves down by half a slice in a pass at b = 11 and by two slices
+at b = 44, so the trees and the tile edge buses change with b. The RTL builds
+b = 22 only. Its ``BITS_PER_PASS`` sets the table depth and the overflow
+width, but the digit width and the shift of 22 bits are fixed.
+
+Cell counts
+~~~~~~~~~~~
+
+At b = 22 the counts come from ``make synth`` and from the routed build
+signed off at commit ``54ea56b`` (``runs/route-4.rst``).
+
+.. list-table:: Cells at b = 22
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed after routing
+     - first estimate
+   * - ``msu_tile``
+     - 13,456 (2,390 flops)
+     - 16,216
+     - 19,800
+   * - ``msu``, tiles aside
+     - 5,441
+     - 10,581
+     - 8,000
+   * - unit
+     - 220,737
+     - 270,037
+     - 325,000
+
+The first estimate assumed compressors built from XOR and majority cells,
+but synthesis maps them to full-adder cells, which take far fewer.
+
+At b = 11 and 44 the counts are estimates. You can repeat them with
+``python3 scripts/size_estimate.py``, which synthesizes the tile through
+``make synth-tile`` from copies of the RTL under ``build/sizes/`` and prints
+the table below. The copies are:
+
+- the RTL with ``BITS_PER_PASS`` set to 11 or 44, which sizes the table, its
+  fold rows in the accumulate trees and the overflow copy for that b but keeps
+  23-bit digits (10,715 and 18,362 cells),
+- the RTL with the product tree removed (9,466 cells), which shows that the
+  three product trees and the digit copy take 3,990 cells at b = 22.
+
+The estimate starts from each b's trial and scales the 3,990 cells by the
+widest digit. Each further digit bit also adds two product flops and two
+full adders on the spill rows in each slice, and one feed-through buffer in
+the tile. The top is held at its b = 22 counts. Placed counts scale the
+tile by its routed to synthesized ratio at b = 22, 16,216 / 13,456 = 1.205.
+
+.. list-table:: Cells at each b, from ``python3 scripts/size_estimate.py``
+   :header-rows: 1
+
+   * - b
+     - tile trial with 23-bit digits
+     - tile
+     - unit, synthesized
+     - unit, placed
+     - against 325,000
+   * - 11
+     - 10,715
+     - 8,664 (estimate)
+     - 144,061 (estimate)
+     - 177,634 (estimate)
+     - 45% below
+   * - 22
+     - 13,456
+     - 13,456
+     - 220,737
+     - 270,037 (routed)
+     - 17% below
+   * - 44
+     - 18,362
+     - 22,651 (estimate)
+     - 367,857 (estimate)
+     - 447,333 (estimate)
+     - 38% above
+
+Of the three values, b = 22 comes nearest the estimate of 325,000 placed
+cells. The trial at b = 44, still with 23-bit digits, missed the 900 ps clock
+by 319 ps in the synthesis timing, against 24 ps at b = 22. The planned size
+of the unit is corrected to 270,037 placed cells at b = 22, which are 16
+tiles of 16,216 and 10,581 in the top.
+
+Model peaks
+~~~~~~~~~~~
+
 .. list-table:: Model peaks over the self-test
    :header-rows: 1
 
@@ -495,33 +626,3 @@ Sizes
      - 2^22 + 6 = 4,194,310
 
 These come from ``python3 model/msu_model.py --self-test 6``.
-
-.. list-table:: Cells at the first synthesis and placement, BITS_PER_PASS = 22
-   :header-rows: 1
-
-   * - level
-     - synthesized
-     - placed, taps and buffers included
-     - estimate in the plan
-   * - ``msu_tile``
-     - 13,806 (2,390 flops)
-     - 14,912
-     - 19,800
-   * - ``msu``, own cells
-     - 5,063
-     - 8,706 (with the 16 tile instances)
-     - 8,000
-   * - unit
-     - 225,959
-     - 247,298
-     - 325,000
-
-The compressors map to full-adder cells, which met timing at placement and
-take far fewer cells than the XOR and majority mapping that the estimate
-assumed (21,913 cells a tile in a trial synthesis). The unit is therefore
-about 24% below the estimate at BITS_PER_PASS = 22. The RTL is built for
-b = 22 only, since b sets the digit width, the coefficient spacing and the
-table depth together, and no other value is built or tested. A larger b
-would bring the count nearer the estimate and shorten the squaring, at the
-cost of a different tile.
-
