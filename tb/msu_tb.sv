@@ -751,18 +751,18 @@ module msu_tb;
                          resp_name(write_log[id].resp)));
     endtask
 
+    // Table writes carry junk in bits 31:22, which the slices ignore.
+    function void post_table_entry(int k, wide_t entry);
+      void'(post_write(REG_SETUP_INDEX, k << 8));
+      for (int j = 0; j < COEFFS; j++)
+        void'(post_write(REG_SETUP_DATA, {rand32() & 32'hFFC0_0000} | table_slice(entry, j)));
+    endfunction
+
     task load_table(wide_t m);
       int first = write_posted;
       note($sformatf("loading the fold table for M = %s (%0d bits)", short_hex(m), bit_length(m)));
       modulus = m;
-      for (int k = 0; k < TABLE_ENTRIES; k++) begin
-        wide_t entry;
-        entry = fold_entry(m, k);
-        void'(post_write(REG_SETUP_INDEX, k << 8));
-        // Table writes carry junk in bits 31:22, which the slices ignore.
-        for (int j = 0; j < COEFFS; j++)
-          void'(post_write(REG_SETUP_DATA, {rand32() & 32'hFFC0_0000} | table_slice(entry, j)));
-      end
+      for (int k = 0; k < TABLE_ENTRIES; k++) post_table_entry(k, fold_entry(m, k));
       expect_all_okay(first, write_posted - 1, "the fold table load");
     endtask
 
@@ -1466,6 +1466,34 @@ module msu_tb;
       run_checked(2, 0, "23-bit coefficients");
       run_checked(3, 2, "continued from the last result");
 
+      // With x47 = 2^22 - 1, O(0) is 2^22 - 2 or 2^22 - 3 however the
+      // product splits, so pass 1 folds entry 10. Only the hold-off after the
+      // last setup write keeps the wrong slice 1 out of that fold.
+      note("a run that starts right behind a table write to tile 0");
+      for (int j = 0; j < COEFFS; j++) coefficient[j] = 23'(rand32()) & 23'h3FFFFF;
+      coefficient[COEFFS - 1] = 23'h3FFFFF;
+      load_coefficients(rand_range(0, COEFFS - 1));
+      write_reg(REG_ITERATIONS, 2);
+      write_reg(REG_INTERVAL, 0);
+      write_reg(REG_IRQ_STATUS, IRQ_DONE | IRQ_CHECKPOINT | IRQ_ERROR);
+      first = write_posted;
+      void'(post_write(REG_SETUP_INDEX, (10 << 8) | 1));
+      void'(post_write(REG_SETUP_DATA, 32'(~table_slice(fold_entry(modulus, 10), 1))));
+      void'(post_write(REG_SETUP_INDEX, (10 << 8) | 1));
+      void'(post_write(REG_SETUP_DATA, 32'(table_slice(fold_entry(modulus, 10), 1))));
+      void'(post_write(REG_CONTROL, START | RELEASE));
+      expect_all_okay(first, write_posted - 1, "a table write followed by START");
+      poll_status(BUSY | VALID, VALID, 800, "the run behind the table write", data);
+      begin
+        wide_t x;
+        read_checkpoint(x);
+        value_residue = power_mod(value_residue, 2, modulus);
+        check_result(x, value_residue, 2, "run behind a table write");
+        value_exact = x;
+      end
+      write_reg(REG_IRQ_STATUS, IRQ_DONE | IRQ_CHECKPOINT);
+      write_reg(REG_CONTROL, RELEASE);
+
       note("coefficient index wraps from 47 to 0");
       write_reg(REG_SETUP_INDEX, (TARGET_VALUE << 8) | 46);
       coefficient[46] = 23'(rand32());
@@ -1485,6 +1513,13 @@ module msu_tb;
       value_exact = coefficients_value();
       value_residue = value_exact % modulus;
 
+      note("table writes leave the value");
+      first = write_posted;
+      post_table_entry(0, fold_entry(modulus, 0));
+      post_table_entry(TABLE_ENTRIES - 1, fold_entry(modulus, TABLE_ENTRIES - 1));
+      expect_all_okay(first, write_posted - 1, "table entries written again");
+      run_checked(0, 0, "T = 0 after table writes");
+
       note("coefficients above 47 and targets 26 to 30 write nothing");
       write_reg(REG_SETUP_INDEX, (TARGET_VALUE << 8) | 50);
       write_reg(REG_SETUP_DATA, 32'h007F_FFFF);
@@ -1499,6 +1534,52 @@ module msu_tb;
       expect_reg(REG_SETUP_INDEX, 30 << 8, "SETUP_INDEX after 48 writes");
       run_checked(0, 0, "T = 0 after writes that write nothing");
       run_checked(3, 0, "table after writes to targets 26 to 30");
+
+      test_slice_zero_fold();
+    endtask
+
+    // Slice 0 of a valid table is 0, so only a table outside that rule puts
+    // data on the fold rows of slice 0. With the value 48 * 2^1034 the only
+    // overflow is O(1) = 48^2 = 2^11 + 2^8 and no sum reaches 2^22, so the
+    // result is exactly slice 0 of entries 8 and 11 moved up to coefficient 45.
+    task test_slice_zero_fold();
+      int entries[2] = '{8, 11};
+      logic [21:0] low_slice[2] = '{22'h0F_FFFF, 22'h0A_AAAA};
+      logic [31:0] data;
+      wide_t x, expected;
+      int first;
+
+      note("fold rows of slice 0, from entries 8 and 11 with only slice 0 set");
+      first = write_posted;
+      foreach (entries[i]) begin
+        void'(post_write(REG_SETUP_INDEX, entries[i] << 8));
+        for (int j = 0; j < COEFFS; j++) void'(post_write(REG_SETUP_DATA, j == 0 ? 32'(low_slice[i]) : 32'h0));
+      end
+      expect_all_okay(first, write_posted - 1, "the slice 0 entries");
+      for (int j = 0; j < COEFFS; j++) coefficient[j] = '0;
+      coefficient[COEFFS - 1] = 23'd48;
+      load_coefficients(0);
+
+      // check one squaring bit for bit
+      write_reg(REG_ITERATIONS, 1);
+      write_reg(REG_INTERVAL, 0);
+      write_reg(REG_IRQ_STATUS, IRQ_DONE | IRQ_CHECKPOINT | IRQ_ERROR);
+      write_reg(REG_CONTROL, START | RELEASE);
+      poll_status(BUSY | VALID, VALID, 800, "the squaring with slice 0 rows", data);
+      read_checkpoint(x);
+      expected = (wide_t'(low_slice[0]) + wide_t'(low_slice[1])) << (DIGIT * 45);
+      if (x !== expected)
+        fail($sformatf("slice 0 rows: result is 0x%0h * 2^990 + 0x%0h, expected 0x%0h * 2^990", x >> (DIGIT * 45),
+                       x & ((wide_t'(1) << (DIGIT * 45)) - 1), expected >> (DIGIT * 45)));
+      write_reg(REG_IRQ_STATUS, IRQ_DONE | IRQ_CHECKPOINT);
+      write_reg(REG_CONTROL, RELEASE);
+
+      // restore the two entries and square a value again
+      first = write_posted;
+      foreach (entries[i]) post_table_entry(entries[i], fold_entry(modulus, entries[i]));
+      expect_all_okay(first, write_posted - 1, "entries 8 and 11 restored");
+      load_number(rand_bits(1024) % modulus);
+      run_checked(2, 1, "after entries 8 and 11 are restored");
     endtask
 
     // Reset during traffic and runs, checked afterwards with the table and
