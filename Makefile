@@ -14,8 +14,11 @@ TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
 TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib \
   build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib
+UNIT_VIEWS = build/msu/msu.lef build/msu/msu_SS.lib build/msu/msu_TT.lib build/msu/msu_FF.lib
 
-.PHONY: tile unit layout tile-views tile-report unit-report images
+.SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_checks_$(corner).tsv build/msu/port_checks_$(corner).tsv)
+
+.PHONY: tile unit layout tile-views unit-views tile-report unit-report images
 .PHONY: tile-routed unit-routed routed gds
 
 layout: tile unit
@@ -23,6 +26,7 @@ layout: tile unit
 tile: build/msu_tile/7_place.odb build/msu_tile/report.log
 unit: build/msu/7_place.odb build/msu/report.log
 tile-views: $(TILE_VIEWS)
+unit-views: $(UNIT_VIEWS)
 tile-report: build/msu_tile/report.log
 unit-report: build/msu/report.log
 images: doc/images/msu_tile.png doc/images/msu.png
@@ -97,14 +101,58 @@ endef
 $(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),,,))
 $(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
 
+# Final parasitics of each level, with the open extractor and rules that sign-off uses
+build/msu_tile/final.spef: build/msu_tile/12_finish.def flow/extract.tcl
+	DEF=$< SPEF=$@ MACRO_LEFS="" openroad -exit -no_splash -threads 4 flow/extract.tcl > build/msu_tile/extract.log 2>&1 \
+	  || { tail -5 build/msu_tile/extract.log; exit 1; }
+
+build/msu/final.spef: build/msu/12_finish.def build/msu_tile/msu_tile.lef flow/extract.tcl
+	DEF=$< SPEF=$@ MACRO_LEFS=build/msu_tile/msu_tile.lef openroad -exit -no_splash -threads 4 flow/extract.tcl > build/msu/extract.log 2>&1 \
+	  || { tail -5 build/msu/extract.log; exit 1; }
+
 # Tile views from the routed tile, one corner a session
-build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib &: build/msu_tile/12_finish.odb build/msu_tile/12_finish.spef \
+build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.raw.lib &: build/msu_tile/12_finish.odb build/msu_tile/final.spef \
   flow/abstract.tcl $(FLOW_msu_tile)
 	$(call pnr_run,msu_tile,abstract,abstract_SS,CORNER=SS)
 
-build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib: build/msu_tile/msu_tile_%.lib: \
-  build/msu_tile/12_finish.odb build/msu_tile/12_finish.spef flow/abstract.tcl $(FLOW_msu_tile)
+build/msu_tile/msu_tile_TT.raw.lib build/msu_tile/msu_tile_FF.raw.lib: build/msu_tile/msu_tile_%.raw.lib: \
+  build/msu_tile/12_finish.odb build/msu_tile/final.spef flow/abstract.tcl $(FLOW_msu_tile)
 	$(call pnr_run,msu_tile,abstract,abstract_$*,CORNER=$*)
+
+# Unit views from the routed unit, one corner a session
+build/msu/msu.lef build/msu/msu_SS.raw.lib &: build/msu/12_finish.odb build/msu/final.spef $(TILE_VIEWS) \
+  flow/abstract.tcl $(FLOW_msu)
+	$(call pnr_run,msu,abstract,abstract_SS,CORNER=SS)
+
+build/msu/msu_TT.raw.lib build/msu/msu_FF.raw.lib: build/msu/msu_%.raw.lib: \
+  build/msu/12_finish.odb build/msu/final.spef $(TILE_VIEWS) flow/abstract.tcl $(FLOW_msu)
+	$(call pnr_run,msu,abstract,abstract_$*,CORNER=$*)
+
+# Port checks of the routed tile at each corner, in a timing session of its own
+build/msu_tile/port_checks_%.tsv: build/msu_tile/12_finish.v build/msu_tile/final.spef scripts/port_checks.tcl \
+  constraints/msu_tile.sdc constraints/msu_tile_func.sdc
+	CORNER=$* OUT=$@ CLOCK_SLEW=20 DATA_SLEW=20 NETLIST=build/msu_tile/12_finish.v SPEF=build/msu_tile/final.spef \
+	  SDC=constraints/msu_tile_func.sdc DESIGN=msu_tile BLOCK_VIEWS="" sta -no_init -threads 4 -exit scripts/port_checks.tcl > build/msu_tile/port_checks_$*.log 2>&1 \
+	  || { tail -5 build/msu_tile/port_checks_$*.log; exit 1; }
+	@tail -1 build/msu_tile/port_checks_$*.log
+
+# Tile views with their setup and hold tables set from those checks
+build/msu_tile/msu_tile_%.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/port_checks_%.tsv scripts/correct_view.py
+	python3 scripts/correct_view.py --view $< --checks build/msu_tile/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
+	  --out $@ --report build/msu_tile/view_shifts_$*.tsv
+
+# The same for the unit, timed on the tile views
+build/msu/port_checks_%.tsv: build/msu/12_finish.v build/msu/final.spef build/msu_tile/msu_tile_%.lib scripts/port_checks.tcl \
+  constraints/msu.sdc constraints/msu_func.sdc
+	CORNER=$* OUT=$@ CLOCK_SLEW=20 DATA_SLEW=20 NETLIST=build/msu/12_finish.v SPEF=build/msu/final.spef \
+	  SDC=constraints/msu_func.sdc DESIGN=msu BLOCK_VIEWS=build/msu_tile/msu_tile_$*.lib \
+	  sta -no_init -threads 4 -exit scripts/port_checks.tcl > build/msu/port_checks_$*.log 2>&1 \
+	  || { tail -5 build/msu/port_checks_$*.log; exit 1; }
+	@tail -1 build/msu/port_checks_$*.log
+
+build/msu/msu_%.lib: build/msu/msu_%.raw.lib build/msu/port_checks_%.tsv scripts/correct_view.py
+	python3 scripts/correct_view.py --view $< --checks build/msu/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
+	  --out $@ --report build/msu/view_shifts_$*.tsv
 
 # Layout pictures from the placed DEF
 doc/images/msu_tile.png: build/msu_tile/7_place.def flow/image.tcl

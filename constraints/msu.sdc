@@ -46,6 +46,26 @@ if {$mode ne "shift"} {
   set axi $core
 }
 
+# A session that sets its own port delays, as in writing the unit's views, gets plain ones here,
+# since OpenSTA can't take back a delay that has a reference pin
+if {[info exists port_budgets] && !$port_budgets} {
+  set core [list -clock core_clk]
+  set axi $core
+}
+
+# Flat analysis with the tiles' netlists takes the reference pins that the unit on the tiles'
+# views has, since the mean clock arrival then counts the tiles' registers too and would move
+# every port budget
+if {[info exists port_reference]} {
+  set literal {[ \\[ ] \\]}
+  set core [list -clock core_clk -reference_pin [get_pins [string map $literal [dict get $port_reference core]]]]
+  if {$mode ne "shift"} {
+    set axi [list -clock axi_clk -reference_pin [get_pins [string map $literal [dict get $port_reference axi]]]]
+  } else {
+    set axi $core
+  }
+}
+
 # AXI4-Lite slave, 720 ps inside on each side
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]

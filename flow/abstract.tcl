@@ -1,4 +1,4 @@
-# Tile abstract and timing view
+# Abstract and timing view
 
 source flow/setup.tcl
 set corner $::env(CORNER)
@@ -11,11 +11,11 @@ set no_port_drivers 1
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
-read_spef $build/12_finish.spef
+read_spef $build/final.spef
 report_clock_latency -digits 1
-write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.raw.lib
 
-# Close every routing layer that the tile uses
+# Close every routing layer that the block uses
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }

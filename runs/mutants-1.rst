@@ -109,7 +109,7 @@ Results
 The figures before come from the mutant checks whose reports are in
 ``build/signoff/msu_tile.mut`` and ``build/signoff/msu.mut``, run on
 2026-12-25 at 23:07 and 23:11 UTC with the bench of commit ``3a90369``.
-Their command lines are not kept with the reports. The figures after come
+They ran as ``signoff run signoff/LEVEL.toml --only mutants -j 3 --out build/signoff/LEVEL.mut``. The figures after come
 from these runs, started on 2026-12-26 at 00:08 UTC::
 
     signoff run signoff/msu_tile.toml --only design,bench,mutants -j 3 --out build/mut_helper/msu_tile

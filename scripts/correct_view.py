@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Port checks of a timing view, set from the block's own timing session."""
+
+import argparse
+import re
+import sys
+
+CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+EDGES = {"rise_constraint": "rise", "fall_constraint": "fall"}
+
+
+def fail(message):
+    print(f"correct_view: FAIL {message}")
+    sys.exit(1)
+
+
+def read_templates(text):
+    templates = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\) \{(.*?)\n  \}", text, re.S):
+        body = match.group(2)
+        variables = dict(re.findall(r"variable_(\d) : (\w+);", body))
+        indices = {key: [float(x) for x in value.split(",")]
+                   for key, value in re.findall(r'index_(\d)\("([^"]*)"\)', body)}
+        templates[match.group(1)] = (variables, indices)
+    return templates
+
+
+def bracket(axis, value):
+    """Return the two grid points around value and the weight of the upper one."""
+    if value <= axis[0]:
+        return 0, 0, 0.0
+    for upper in range(1, len(axis)):
+        if value <= axis[upper]:
+            return upper - 1, upper, (value - axis[upper - 1]) / (axis[upper] - axis[upper - 1])
+    last = len(axis) - 1
+    return last, last, 0.0
+
+
+def lookup(rows, indices, variables, clock_slew, data_slew):
+    if variables.get("1") != "related_pin_transition" or variables.get("2") != "constrained_pin_transition":
+        fail(f"unexpected table variables {variables}")
+    low_row, high_row, row_weight = bracket(indices["1"], clock_slew)
+    low_col, high_col, col_weight = bracket(indices["2"], data_slew)
+    top = rows[low_row][low_col] * (1 - col_weight) + rows[low_row][high_col] * col_weight
+    bottom = rows[high_row][low_col] * (1 - col_weight) + rows[high_row][high_col] * col_weight
+    return top * (1 - row_weight) + bottom * row_weight
+
+
+def parse_rows(values):
+    rows = [[float(x) for x in row.split(",")] for row in re.findall(r'"([^"]*)"', values)]
+    if not rows or len({len(row) for row in rows}) != 1:
+        fail("a table with ragged or empty rows")
+    return rows
+
+
+def format_rows(rows):
+    lines = ['"' + ",".join(f"{x:.2f}".rstrip("0").rstrip(".") for x in row) + '"' for row in rows]
+    return "values(" + ",\\\n ".join(lines) + ");"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--view", required=True, help="Liberty view as the router wrote it")
+    parser.add_argument("--checks", required=True, help="port checks from the block's timing session")
+    parser.add_argument("--clock-slew", type=float, required=True)
+    parser.add_argument("--data-slew", type=float, required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    # Read the measured checks
+    measured = {}
+    with open(args.checks) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["port", "setup_rise", "setup_fall", "hold_rise", "hold_fall"]:
+            fail(f"unexpected header in {args.checks}")
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                fail(f"unparsed line in {args.checks}: {line.strip()}")
+            measured[fields[0]] = {key: (None if value == "none" else float(value))
+                                   for key, value in zip(header[1:], fields[1:])}
+    if not measured:
+        fail(f"no ports in {args.checks}")
+    print(f"correct_view: {len(measured)} inputs measured at clock slew {args.clock_slew} ps, data slew {args.data_slew} ps")
+
+    text = open(args.view).read()
+    templates = read_templates(text)
+    starts = [(m.start(), m.group(1)) for m in re.finditer(r'pin\("([^"]+)"\) \{', text)]
+    if not starts:
+        fail(f"no pins in {args.view}")
+
+    # Shift each check table by the gap at the measured slews
+    pieces = []
+    last = 0
+    report = ["port\tcheck\tedge\tview_ps\tsession_ps\tshift_ps"]
+    seen = set()
+    shifts = []
+    for number, (start, name) in enumerate(starts):
+        end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
+        if name not in measured:
+            continue
+        block = text[start:end]
+        seen.add(name)
+        found = set()
+
+        def shift_group(group):
+            body = group.group(0)
+            check_type = re.search(r"timing_type : (\w+);", body).group(1)
+            if check_type not in CHECKS:
+                return body
+            check = CHECKS[check_type]
+
+            def shift_table(table):
+                edge = EDGES[table.group(1)]
+                key = f"{check}_{edge}"
+                target = measured[name][key]
+                if (name, key) in found:
+                    fail(f"{name} has two {key} tables")
+                found.add((name, key))
+                if target is None:
+                    fail(f"{name} has a {key} table, but its timing session sees no such check")
+                if table.group(2) not in templates:
+                    fail(f"{name} uses the unknown template {table.group(2)}")
+                variables, indices = templates[table.group(2)]
+                rows = parse_rows(table.group(3))
+                before = lookup(rows, indices, variables, args.clock_slew, args.data_slew)
+                shift = target - before
+                report.append(f"{name}\t{check}\t{edge}\t{before:.2f}\t{target:.2f}\t{shift:.2f}")
+                shifts.append((abs(shift), name, key, shift))
+                rows = [[value + shift for value in row] for row in rows]
+                return f"{table.group(1)}({table.group(2)}) {{\n {format_rows(rows)}"
+
+            return re.sub(r"(rise_constraint|fall_constraint)\((\w+)\) \{\s*(values\(.*?\);)",
+                          shift_table, body, flags=re.S)
+
+        block = re.sub(r"timing\(\) \{.*?\n      \}", shift_group, block, flags=re.S)
+        for key, value in measured[name].items():
+            if value is not None and (name, key) not in found:
+                fail(f"the timing session sees a {key} check at {name}, which the view lacks")
+        pieces.append(text[last:start])
+        pieces.append(block)
+        last = end
+    pieces.append(text[last:])
+
+    missing = sorted(set(measured) - seen)
+    if missing:
+        fail(f"{len(missing)} measured inputs are not in the view, such as {missing[0]}")
+
+    with open(args.out, "w") as out:
+        out.write("".join(pieces))
+    with open(args.report, "w") as out:
+        out.write("\n".join(report) + "\n")
+
+    shifts.sort(reverse=True)
+    over = sum(1 for shift in shifts if shift[0] > 1.0)
+    print(f"correct_view: {len(shifts)} check tables, {over} moved by more than 1 ps")
+    for _, name, key, shift in shifts[:5]:
+        print(f"correct_view: {name} {key} moved by {shift:+.2f} ps")
+    print(f"correct_view: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
