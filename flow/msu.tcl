@@ -60,6 +60,7 @@ proc tile_instances {} {
 set port_buffer BUFx4f_ASAP7_75t_L
 set clock_port clk
 set place_density 0.70
+set respread_port_buffers 1
 
 # clock tree: the top's registers by the tree builder, the tiles by the trunk, the top delayed
 # by a chain to meet the tiles' registers

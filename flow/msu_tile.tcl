@@ -44,6 +44,7 @@ set scan_strip_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx4f_ASAP7_75t_L
 set clock_port clk
 set place_density 0.80
+set respread_port_buffers 0
 
 # clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_SL

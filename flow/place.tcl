@@ -25,6 +25,14 @@ stitch_chains $scan_chains
 source flow/port_buffers.tcl
 buffer_logic_ports $port_buffer [list $clock_port]
 connect_supplies
+
+# Spread the unit's cells again before legalizing, and put the port buffers back on their ports.
+# The control region fills the first channel, and the legalizer otherwise moved that channel's
+# overflow up to 430 um north, repair buffers of the paths from tile 15 among them.
+if {$respread_port_buffers} {
+  global_placement -incremental -density $place_density
+  return_port_buffers
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence {size vt_swap}

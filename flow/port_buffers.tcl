@@ -51,3 +51,23 @@ proc buffer_logic_ports {master clock_ports} {
   }
   puts "port buffers: $count added"
 }
+
+# Move each port buffer back onto its port
+proc return_port_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} {
+      continue
+    }
+    foreach pin {A Y} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  puts "port buffers: $count returned to their ports"
+}
