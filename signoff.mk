@@ -11,6 +11,7 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: signoff signoff-tile signoff-unit targets
 .PHONY: flat-timing flat-timing-fails boundary-slack boundary-slack-fails
 .PHONY: slvt-share slvt-share-fails clock-tree clock-tree-fails ir-drop ir-drop-fails
+.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails
 
 # Rebuild both levels, sign them off, then run every check of the project's own.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
@@ -35,7 +36,8 @@ signoff-unit:
 # The five targets and their failing cases, on the last sign-off run of each level
 targets:
 	@failed=""; \
-	for step in flat-timing flat-timing-fails boundary-slack boundary-slack-fails slvt-share slvt-share-fails \
+	for step in flat-timing flat-timing-fails boundary-slack boundary-slack-fails unit-views-slack unit-views-slack-fails \
+	  wire-guard-fails slvt-share slvt-share-fails \
 	  clock-tree clock-tree-fails ir-drop ir-drop-fails; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -44,9 +46,9 @@ targets:
 
 # Flat unit at one corner, each tile annotated under its instance
 $(TARGETS_DIR)/flat_%/summary.tsv: $(TILE_FINAL) $(UNIT_FINAL) $(TARGET_SIGNOFF)/msu_tile/parasitics/%.spef \
-  $(TARGET_SIGNOFF)/msu/parasitics/%.spef scripts/flat_timing.tcl $(UNIT_CONSTRAINTS)
+  $(TARGET_SIGNOFF)/msu/parasitics/%.spef scripts/flat_timing.tcl $(UNIT_CONSTRAINTS) $(TARGETS_DIR)/view_%/summary.tsv
 	@mkdir -p $(@D)
-	CORNER=$* OUT=$(@D) TILE_VIEW=netlist TILE_NETLIST=$(TILE_FINAL) UNIT_NETLIST=$(UNIT_FINAL) \
+	CORNER=$* OUT=$(@D) PORT_REFERENCE=$(TARGETS_DIR)/view_$*/summary.tsv TILE_VIEW=netlist TILE_NETLIST=$(TILE_FINAL) UNIT_NETLIST=$(UNIT_FINAL) \
 	  TILE_SPEF=$(TARGET_SIGNOFF)/msu_tile/parasitics/$*.spef UNIT_SPEF=$(TARGET_SIGNOFF)/msu/parasitics/$*.spef \
 	  $(TARGET_STA) scripts/flat_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@grep "^flat_timing:" $(@D).log
@@ -93,6 +95,44 @@ boundary-slack-fails: $(TARGETS_DIR)/view_SS/summary.tsv
 	  $(TARGETS_DIR)/view_SS/boundary.tsv > $(TARGETS_DIR)/doctored/view_SS/boundary.tsv
 	! python3 scripts/check_boundary.py --compare $(TARGETS_DIR)/view_SS $(TARGETS_DIR)/doctored/view_SS
 	@echo "boundary-slack-fails: the check failed on the moved port, as it must"
+
+# One unit on a chip at one corner, flat or on the unit's views
+UNIT_CHIP = scripts/unit_timing.tcl scripts/wire_guard.tcl tests/cases/views/one_unit.v tests/cases/views/one_unit.sdc
+$(TARGETS_DIR)/unit_flat_%/summary.tsv: $(TILE_FINAL) $(UNIT_FINAL) $(TARGET_SIGNOFF)/msu_tile/parasitics/%.spef \
+  $(TARGET_SIGNOFF)/msu/parasitics/%.spef $(UNIT_CHIP)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) UNIT_VIEW=netlist TILE_NETLIST=$(TILE_FINAL) UNIT_NETLIST=$(UNIT_FINAL) \
+	  TILE_SPEF=$(TARGET_SIGNOFF)/msu_tile/parasitics/$*.spef UNIT_SPEF=$(TARGET_SIGNOFF)/msu/parasitics/$*.spef \
+	  $(TARGET_STA) scripts/unit_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@grep "^unit_timing: wrote" $(@D).log
+
+$(TARGETS_DIR)/unit_view_%/summary.tsv: build/msu/msu_%.lib $(UNIT_CHIP)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) UNIT_VIEW=liberty UNIT_LIB=build/msu/msu_$*.lib \
+	  $(TARGET_STA) scripts/unit_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@grep "^unit_timing: wrote" $(@D).log
+
+# Unit port slack on the unit's views against flat, at every corner
+unit-views-slack: $(foreach corner,$(BOUNDARY_CORNERS),$(TARGETS_DIR)/unit_view_$(corner)/summary.tsv $(TARGETS_DIR)/unit_flat_$(corner)/summary.tsv)
+	python3 scripts/check_boundary.py $(foreach corner,$(BOUNDARY_CORNERS),--compare $(TARGETS_DIR)/unit_view_$(corner) $(TARGETS_DIR)/unit_flat_$(corner))
+
+# The check must fail once one unit port's slack moves by 11 ps
+unit-views-slack-fails: $(TARGETS_DIR)/unit_view_SS/summary.tsv $(TARGETS_DIR)/unit_flat_SS/summary.tsv
+	rm -rf $(TARGETS_DIR)/doctored/unit_flat_SS && mkdir -p $(TARGETS_DIR)/doctored/unit_flat_SS
+	cp $(TARGETS_DIR)/unit_flat_SS/summary.tsv $(TARGETS_DIR)/doctored/unit_flat_SS/
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$3 != "Inf" && !moved { $$3 += 11; moved = 1 } 1' \
+	  $(TARGETS_DIR)/unit_flat_SS/boundary.tsv > $(TARGETS_DIR)/doctored/unit_flat_SS/boundary.tsv
+	! python3 scripts/check_boundary.py --compare $(TARGETS_DIR)/unit_view_SS $(TARGETS_DIR)/doctored/unit_flat_SS
+	@echo "unit-views-slack-fails: the check failed on the moved port, as it must"
+
+# The wire guard of the flat sessions must fail on a tile net whose file gives twice its wire
+wire-guard-fails: build/msu_tile/12_finish.v build/msu_tile/final.spef scripts/wire_guard.tcl scripts/wire_guard_case.tcl
+	mkdir -p $(TARGETS_DIR)/doctored
+	awk '$$2 == "clknet_0_clk" && !id { id = $$1 } $$1 == "*D_NET" && $$2 == id { $$3 = $$3 * 2 } 1' \
+	  build/msu_tile/final.spef > $(TARGETS_DIR)/doctored/msu_tile_doubled.spef
+	NETLIST=build/msu_tile/12_finish.v SPEF=build/msu_tile/final.spef DOUBLED=$(TARGETS_DIR)/doctored/msu_tile_doubled.spef \
+	  $(TARGET_STA) scripts/wire_guard_case.tcl > $(TARGETS_DIR)/wire_guard_case.log 2>&1 || { tail -5 $(TARGETS_DIR)/wire_guard_case.log; exit 1; }
+	@grep "^wire_guard" $(TARGETS_DIR)/wire_guard_case.log
 
 # SLVT share of the tile, the unit and the unit with its tiles
 slvt-share: $(TILE_FINAL) $(UNIT_FINAL)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tile view against flat timing at the tile ports"""
+"""Timing views against flat timing at the block ports"""
 
 import argparse
 import math
@@ -28,9 +28,9 @@ def read_pins(checker, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="slack at the tile ports, tile views against flat")
+    parser = argparse.ArgumentParser(description="slack at the block ports, views against flat")
     parser.add_argument("--compare", nargs=2, action="append", required=True, metavar=("VIEWS", "FLAT"),
-                        help="a session on the tile views and a flat one at the same corner")
+                        help="a session on the views and a flat one at the same corner")
     parser.add_argument("--most-difference", type=float, default=10.0, help="ps")
     args = parser.parse_args()
     checker = Checker("check_boundary")
@@ -41,15 +41,22 @@ def main():
         flat = read_summary(checker, flat_folder)
         if view is None or flat is None:
             continue
-        if view.get("tiles") != "liberty" or flat.get("tiles") != "netlist" or view.get("corner") != flat.get("corner"):
+        kind = lambda summary: summary.get("blocks", summary.get("tiles"))
+        if kind(view) != "liberty" or kind(flat) != "netlist" or view.get("corner") != flat.get("corner"):
             checker.cannot("%s and %s are not a view session and a flat one at one corner" % (view_folder, flat_folder))
             continue
         corner = view["corner"]
+        for key in ("reference_core", "reference_axi"):
+            if key not in view and key not in flat:
+                continue
+            checker.expect(view.get(key) is not None and view.get(key) == flat.get(key),
+                           "port budgets at %s count from the same %s pin in both sessions (%s, %s)"
+                           % (corner, key[10:], view.get(key), flat.get(key)))
         view_pins = read_pins(checker, view_folder)
         flat_pins = read_pins(checker, flat_folder)
         if view_pins is None or flat_pins is None:
             continue
-        checker.expect(set(view_pins) == set(flat_pins), "%d tile ports in both sessions at %s (%d only on one side)"
+        checker.expect(set(view_pins) == set(flat_pins), "%d ports in both sessions at %s (%d only on one side)"
                        % (len(view_pins), corner, len(set(view_pins) ^ set(flat_pins))))
 
         # compare each constrained port, and note the worst of each bus

@@ -7,6 +7,23 @@ file mkdir $out
 file delete -force $out/summary.tsv
 puts "flat_timing: unit at $corner, tiles as $tile_view, into $out"
 
+# Reference pins of the port budgets from the summary of a session on the views
+proc read_reference {summary} {
+  set channel [open $summary]
+  set reference {}
+  foreach line [split [read $channel] \n] {
+    lassign [split $line \t] key value
+    if {$key in {reference_core reference_axi}} {
+      dict set reference [string range $key 10 end] $value
+    }
+  }
+  close $channel
+  if {[dict size $reference] != 2} {
+    error "$summary gives no reference pins"
+  }
+  return $reference
+}
+
 if {[catch {
 
   # Read the cells of both flavours
@@ -41,17 +58,31 @@ if {[catch {
       }
     }
   }
-  read_parasitics $tiles
-  puts "flat_timing: parasitics read"
+
+  # On the views, read the unit's wires ahead of the constraints, which take the mean clock arrival
+  # from them. Flat, the reference pins come from the session on the views, and each file is read
+  # once: a second reading doubled the wire of tile nets that no timing had touched in between.
+  if {$tile_view eq "netlist" && ![info exists ::env(PORT_REFERENCE)]} {
+    error "a flat session needs the reference pins of a session on the views"
+  }
+  if {$tile_view ne "netlist"} {
+    read_parasitics $tiles
+  }
 
   # Read the functional constraints after the tree is built
   set ::clock_tree_built 1
+  if {[info exists ::env(PORT_REFERENCE)]} {
+    set port_reference [read_reference $::env(PORT_REFERENCE)]
+  }
   source constraints/msu_func.sdc
   set_propagated_clock [all_clocks]
+  set figures [list reference_core [get_full_name [lindex $core 3]] reference_axi [get_full_name [lindex $axi 3]]]
+  puts "flat_timing: port budgets count from [dict get $figures reference_core] and [dict get $figures reference_axi]"
 
-  # Read the parasitics again, since set_load in the SDC came after them. The tiles' files must
-  # follow the unit's each time, or every net that enters a tile loses its annotation.
+  # Read the parasitics after set_load in the SDC, which is timed wrongly until they are read again.
+  # The tiles' files must follow the unit's, or every net that enters a tile loses its annotation.
   read_parasitics $tiles
+  puts "flat_timing: parasitics read"
 
   # Stop on any net with loads and no parasitics. Drivers of dangling nets have none in the SPEF.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -72,7 +103,11 @@ if {[catch {
     error "[llength $bare] driven nets without parasitics, such as [lindex $bare 0]"
   }
   puts "flat_timing: every loaded net annotated, $dangling dangling drivers aside"
-  set figures [list dangling_drivers $dangling]
+  if {$tile_view eq "netlist"} {
+    source scripts/wire_guard.tcl
+    check_tile_wire $::env(TILE_SPEF) $tiles clknet_0_clk
+  }
+  lappend figures dangling_drivers $dangling
 
   # Write the worst paths
   report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $out/setup.rpt
@@ -87,7 +122,13 @@ if {[catch {
   }
   puts "flat_timing: worst setup [dict get $figures setup_slack_ps] ps, hold [dict get $figures hold_slack_ps] ps"
 
-  # Record the slack of every tile port, on the leaf pins just inside it where the tile is flat
+  # Record the slack of every tile port, on the leaf pins just inside it where the tile is flat.
+  # Read it without clock reconvergence pessimism removal: a pin's slack takes the removal credit
+  # of the worst path at each endpoint that it reaches, and flat, the paths inside a tile share
+  # more of its clock tree than the paths through its ports do, which showed up to 33 ps too much
+  # slack at the ports. The views and flat timing share the same unit tree up to each tile's clock
+  # pin, so the credit is equal on both sides for a path through a port.
+  set sta_crpr_enabled 0
   set channel [open $out/boundary.tsv w]
   puts $channel "pin\tdirection\tsetup_ps\thold_ps"
   foreach tile $tiles {
