@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include tools/simulation.mk
 include test.mk
 include signoff.mk
+include handoff.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
