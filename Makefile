@@ -155,11 +155,13 @@ build/msu/msu_%.lib: build/msu/msu_%.raw.lib build/msu/port_checks_%.tsv scripts
 	python3 scripts/correct_view.py --view $< --checks build/msu/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
 	  --out $@ --report build/msu/view_shifts_$*.tsv
 
-# Layout pictures from the placed DEF
-doc/images/msu_tile.png: build/msu_tile/7_place.def flow/image.tcl
+# Layout pictures from the routed DEF: the tile with every layer that it routes on, the unit
+# without its M8 and M9 straps, which would cover the rest
+doc/images/msu_tile.png: build/msu_tile/12_finish.def flow/image.tcl
 	@mkdir -p doc/images
-	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	DEF=$< IMAGE=$@ WIDTH=1200 HIDDEN_LAYERS="M7 M8 M9" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
-doc/images/msu.png: build/msu/7_place.def build/msu_tile/msu_tile.lef flow/image.tcl
+doc/images/msu.png: build/msu/12_finish.def build/msu_tile/msu_tile.lef flow/image.tcl
 	@mkdir -p doc/images
-	DEF=$< IMAGE=$@ MACRO_LEFS=build/msu_tile/msu_tile.lef QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	DEF=$< IMAGE=$@ WIDTH=400 HIDDEN_LAYERS="M8 M9" MACRO_LEFS=build/msu_tile/msu_tile.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl

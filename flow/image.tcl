@@ -12,9 +12,9 @@ if {[info exists ::env(MACRO_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# Draw the cells about 800 pixels wide, with the supply layers hidden so that they show
+# Draw the layout at the given width, with the given layers hidden
 set options {}
-foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$options [file normalize $::env(IMAGE)]
+save_image -width $::env(WIDTH) {*}$options [file normalize $::env(IMAGE)]

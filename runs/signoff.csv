@@ -6,14 +6,14 @@ msu,core_area_um2,60356.7
 msu,die_area_um2,60423.6
 msu,excepted_endpoints,0
 msu,exceptions,2
-msu,hold_slack_ns,0.005456
+msu,hold_slack_ns,0.009338
 msu,period_ns,0.9
 msu,power_mw,59.4445
-msu,setup_slack_ns,0.006749
+msu,setup_slack_ns,0.02685
 msu,squaring_cycles_over_bound,0
 msu,synth_cells,5441
 msu,timed_endpoints,22621
-msu,wire_length_um,110265
+msu,wire_length_um,88601.4
 msu_tile,bench_bits_per_pass,22
 msu_tile,bench_cycles_per_squaring,100
 msu_tile,cell_area_um2,2384.75

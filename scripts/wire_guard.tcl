@@ -20,11 +20,13 @@ proc check_tile_wire {spef tiles net} {
   foreach tile $tiles {
     set name [string trimleft $tile/$net /]
     with_output_to_variable text [list report_net -digits 3 $name]
-    if {![regexp {Wire capacitance: ([-0-9.]+)} $text -> found]} {
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
       error "no wire capacitance reported for $name"
     }
-    if {abs($found - $expected) > 0.01} {
-      error "$name has $found fF of wire, its file $expected fF"
+    foreach found [list $low {*}[expr {$high eq "" ? {} : [list $high]}]] {
+      if {abs($found - $expected) > 0.01} {
+        error "$name has $found fF of wire, its file $expected fF"
+      }
     }
   }
   puts "wire_guard: $net has [format %.3f $expected] fF of wire in all [llength $tiles] tiles"
