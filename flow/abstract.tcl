@@ -3,6 +3,11 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
 read_db $build/12_finish.odb
+
+# Time a parent on the blocks' finished views, which its layout flow may not have read
+if {[info exists ::env(MACRO_LIB)]} {
+  dict set macro_libs $corner $::env(MACRO_LIB)
+}
 read_corner $corner
 
 # Time the view on the built tree and the extracted wires, without the port drivers,

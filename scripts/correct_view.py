@@ -2,6 +2,7 @@
 """Port checks of a timing view, set from the block's own timing session."""
 
 import argparse
+import gzip
 import re
 import sys
 
@@ -58,6 +59,54 @@ def format_rows(rows):
     return "values(" + ",\\\n ".join(lines) + ");"
 
 
+def read_driver(path, cell, slew):
+    """Delay against load of the driver's output arc at the given input slew, rise and fall."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    start = text.find("cell (%s)" % cell)
+    if start < 0:
+        fail(f"{path} has no cell {cell}")
+    body = text[start:text.find("\n  cell (", start + 10)]
+    curves = {}
+    for key in ("cell_rise", "cell_fall"):
+        match = re.search(key + r' \(\w+\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \((.*?)\);',
+                          body, re.S)
+        if not match:
+            fail(f"no {key} table for {cell} in {path}")
+        slews = [float(x) for x in match.group(1).split(",")]
+        loads = [float(x) for x in match.group(2).split(",")]
+        rows = parse_rows(match.group(3))
+        low, high, weight = bracket(slews, slew)
+        delays = [a * (1 - weight) + b * weight for a, b in zip(rows[low], rows[high])]
+        curves[key[5:]] = (loads, delays)
+    return curves
+
+
+def load_for(curve, added):
+    """Load at which the driver's delay exceeds its delay at no load by the added delay."""
+    loads, delays = curve
+    slope = (delays[1] - delays[0]) / (loads[1] - loads[0])
+    at_zero = delays[0] - slope * loads[0]
+
+    def delay(load):
+        if load <= loads[1]:
+            return at_zero + slope * load
+        low, high, weight = bracket(loads, load)
+        return delays[low] * (1 - weight) + delays[high] * weight
+
+    low, high = 0.0, loads[-1]
+    if delay(high) - at_zero < added:
+        fail(f"a drive delay of {added} ps lies beyond the driver's table")
+    for _ in range(60):
+        middle = (low + high) / 2
+        if delay(middle) - at_zero < added:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", required=True, help="Liberty view as the router wrote it")
@@ -66,7 +115,27 @@ def main():
     parser.add_argument("--data-slew", type=float, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--drives", help="delay that each input adds at a neighbour's buffer, from the timing session")
+    parser.add_argument("--driver-lib", help="Liberty file of that buffer at the same corner")
+    parser.add_argument("--driver", help="that buffer's cell")
     args = parser.parse_args()
+
+    # Read the drive delays, and the load that gives each of them on a lumped pin
+    effective = {}
+    if args.drives:
+        if not (args.driver_lib and args.driver):
+            fail("--drives needs --driver-lib and --driver")
+        curves = read_driver(args.driver_lib, args.driver, args.data_slew)
+        with open(args.drives) as table:
+            if table.readline().rstrip("\n").split("\t") != ["port", "drive_rise", "drive_fall"]:
+                fail(f"unexpected header in {args.drives}")
+            for line in table:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    fail(f"unparsed line in {args.drives}: {line.strip()}")
+                effective[fields[0]] = {edge: load_for(curves[edge], float(value))
+                                        for edge, value in zip(("rise", "fall"), fields[1:])}
+        print(f"correct_view: {len(effective)} inputs driven by {args.driver}")
 
     # Read the measured checks
     measured = {}
@@ -135,6 +204,31 @@ def main():
                           shift_table, body, flags=re.S)
 
         block = re.sub(r"timing\(\) \{.*?\n      \}", shift_group, block, flags=re.S)
+
+        # Give the pin the capacitance that the buffer sees through the input's wires
+        if name in effective:
+            head, rest = block.split("timing()", 1) if "timing()" in block else (block, None)
+            before = {}
+            for edge in ("rise", "fall"):
+                listed = re.search(edge + r"_capacitance : ([-0-9.]+);", head)
+                if not listed:
+                    fail(f"{name} has no {edge}_capacitance")
+                before[edge] = float(listed.group(1))
+                # A lumped pin can't stand for a wire that reads slower than its whole capacitance
+                effective[name][edge] = min(effective[name][edge], before[edge])
+                ratio = effective[name][edge] / before[edge]
+                head = re.sub(edge + r"_capacitance : [-0-9.]+;",
+                              f"{edge}_capacitance : {effective[name][edge]:.6f};", head)
+                head = re.sub(edge + r"_capacitance_range \(([-0-9.]+), ([-0-9.]+)\);",
+                              lambda m: f"{edge}_capacitance_range ({float(m.group(1)) * ratio:.6f}, "
+                                        f"{float(m.group(2)) * ratio:.6f});", head)
+            head = re.sub(r"\n(\s*)capacitance : [-0-9.]+;",
+                          lambda m: f"\n{m.group(1)}capacitance : {max(effective[name].values()):.4f};", head, count=1)
+            block = head if rest is None else head + "timing()" + rest
+            report.append(f"{name}\tcapacitance\trise\t{before['rise']:.3f}\t{effective[name]['rise']:.3f}\t"
+                          f"{effective[name]['rise'] - before['rise']:.3f}")
+            report.append(f"{name}\tcapacitance\tfall\t{before['fall']:.3f}\t{effective[name]['fall']:.3f}\t"
+                          f"{effective[name]['fall'] - before['fall']:.3f}")
         for key, value in measured[name].items():
             if value is not None and (name, key) not in found:
                 fail(f"the timing session sees a {key} check at {name}, which the view lacks")

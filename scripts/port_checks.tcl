@@ -77,6 +77,30 @@ if {[catch {
   close $channel
   puts "port_checks: wrote $written inputs to $out"
 
+  # Drive each input from a neighbour's buffer without derates, and write the delay that the
+  # input's own wires and pins add at the buffer
+  if {[info exists ::env(DRIVER)]} {
+    unset_timing_derate
+    set driven [lsearch -all -inline -not -regexp $inputs {^(scan_en|test_mode)}]
+    set_driving_cell -lib_cell $::env(DRIVER) -pin Y -input_transition_rise $data_slew \
+      -input_transition_fall $data_slew [get_ports $driven]
+    set channel [open $::env(DRIVE_OUT) w]
+    puts $channel "port\tdrive_rise\tdrive_fall"
+    foreach name $driven {
+      set row [list $name]
+      foreach edge {rise fall} {
+        with_output_to_variable text [list report_checks -path_delay max -${edge}_from [get_ports $name] -format full -digits 3]
+        if {![regexp {\n\s*([-0-9.]+)\s+[-0-9.]+\s+[v^] \S+ \(in\)} $text -> delay]} {
+          error "no drive delay found for $name $edge"
+        }
+        lappend row $delay
+      }
+      puts $channel [join $row \t]
+    }
+    close $channel
+    puts "port_checks: wrote the drive of [llength $driven] inputs from $::env(DRIVER) to $::env(DRIVE_OUT)"
+  }
+
 } error]} {
   puts "port_checks: FAIL $error"
   exit 1
