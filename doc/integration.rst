@@ -1,0 +1,783 @@
+Matsumoto-MSU integration
+=========================
+
+The unit ``msu`` is a hard block in ASAP7, 123.984 um wide and 487.350 um
+tall. It holds sixteen ``msu_tile`` copies in one column over a control
+region, and it has one clock pin, an AXI4-Lite slave, an interrupt and eight
+scan chains. This page tells you how to place 24 copies on your chip from the
+abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
+``msu_FF.lib`` alone. The hand-off page lists the files and how they are
+rebuilt.
+
+The figures come from the layouts of commit ``a3783d5``, whose flow, RTL and
+constraints are those of ``5f99e07``. The views and the abstract are those
+that ``make handoff`` wrote into ``build/handoff/`` at 01:03 UTC on
+2026-12-26, and the sign-off run of both levels cited below started at 00:41
+UTC on the same day.
+
+Placing the unit
+----------------
+
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 123.984 x 487.350 um, exactly 2,296 sites of 0.054 um by
+1,805 rows of 0.27 um. Place every copy in R0 (N). The abstract has no
+SYMMETRY statement, so it declares no other orientation, and a placer that
+honours LEF symmetry keeps the drawn one. The geometry rules out the others
+as well:
+
+- R90 and R270 turn the M5 pins and the M9 power pins across the preferred
+  direction of their layers and the cell rows inside on end, which ASAP7 does
+  not allow.
+- MX (FS) and R180 (S) move the ports to the north edge and ``scan_in`` to
+  the south edge, and they swap VDD and VSS at each rail end on the east and
+  west edges relative to your rows.
+- MY (FN) reverses each pair of M9 pins, so that VDD lies west of VSS, and it
+  puts the M5 pins 24 nm off the M5 tracks that R0 copies use.
+
+Only R0 was checked by DRC, LVS and the IR analysis.
+
+The M5 pin centres lie at 0.012 + 0.048k um from the unit's origin, on the
+M5 tracks of ASAP7. With the kit's track and site grids starting at your
+chip's origin, put the origin of every copy on a multiple of 0.432 um in x,
+which keeps the pins on your M5 tracks and the outline on your placement
+sites, and on a row boundary in y.
+
+Keep-out
+~~~~~~~~
+
+The abstract obstructs the whole outline on M1 to M9 and on the LVTN, LVTP,
+SLVTN and SLVTP layers. You can place no cell under the unit and draw no
+wire or via of your own over it up to M9. Only the layer above M9 (Pad) is
+free there. Leave these halos around each copy:
+
+- one row (0.27 um) free of your cells along the north and south edges and
+  1.296 um along the east and west edges, the halo that the unit itself keeps
+  around each tile, because the via stacks of a rail at the edge would cross
+  the obstruction,
+- 1.0 um between the M9 pins and any M9 shape of yours, the ASAP7 spacing for
+  metal 1.6 um wide beside a parallel run over 1.8 um,
+- a clear M5 approach below the south edge for 122 pins and above the north
+  edge for 8. Each pin is an M5 rectangle 0.024 um wide that reaches 0.216 um
+  into the outline from the edge, and no two are closer than 0.096 um.
+
+The unit's M1 and M2 rails end on the east and west edges where its rows run
+the full width (the control region and the channels between tiles), with
+VSS at 0.27 + 0.54k um and VDD at 0.54k um above the unit's origin. Its M8
+straps end on the same edges. If your rows or M8 straps meet those edges,
+they must carry the same supply at the same height.
+
+Pins
+~~~~
+
+Every signal pin is on M5. Positions are the x of the pin centres from the
+unit's south-west corner, taken from ``msu.lef``, and buses run from bit 0 at
+the west. Budgets are the external delays of the unit's constraints and of the
+``[[timing.port]]`` entries of its sign-off configuration, max / min in ps.
+They count from the mean clock arrival at the unit's registers, and the unit
+uses the rest of each cycle. Inputs are driven by a BUFx4f_ASAP7_75t_L and
+outputs carry 5 fF in every mode.
+
+.. list-table:: Signal pins of ``msu``
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - layer, edge, x (um)
+     - clock
+     - func
+     - capture
+     - shift
+   * - ``clk``
+     - in
+     - M5, south, 61.980
+     - core_clk
+     - period 900
+     - period 900
+     - period 5,000
+   * - ``rst_n``
+     - in
+     - M5, south, 63.084
+     - core_clk
+     - 495 / 0
+     - 495 / 0
+     - 495 / 0
+   * - ``axi_clk_en``
+     - in
+     - M5, south, 64.188
+     - core_clk
+     - 495 / 0
+     - 495 / 0
+     - 495 / 0
+   * - ``irq``
+     - out
+     - M5, south, 65.292
+     - core_clk
+     - 450 / 0
+     - 450 / 0, held low
+     - 450 / 0, held low
+   * - ``scan_en``
+     - in
+     - M5, south, 66.780
+     - static
+     - tied 0
+     - tied 0
+     - tied 1
+   * - ``test_mode``
+     - in
+     - M5, south, 67.500
+     - static
+     - tied 0
+     - tied 1
+     - tied 1
+   * - ``s_axi_awaddr[12:0]``
+     - in
+     - M5, south, 0.540 to 13.692
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_awready``
+     - out
+     - M5, south, 14.796
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_awvalid``
+     - in
+     - M5, south, 15.900
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_wdata[31:0]``
+     - in
+     - M5, south, 17.004 to 51.036
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_wready``
+     - out
+     - M5, south, 52.140
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_wstrb[3:0]``
+     - in
+     - M5, south, 53.196 to 56.508
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_wvalid``
+     - in
+     - M5, south, 57.612
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_bready``
+     - in
+     - M5, south, 58.716
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_bresp[1:0]``
+     - out
+     - M5, south, 59.820 to 60.876
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_bvalid``
+     - out
+     - M5, south, 62.076
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_araddr[12:0]``
+     - in
+     - M5, south, 68.556 to 81.756
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_arready``
+     - out
+     - M5, south, 82.860
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_arvalid``
+     - in
+     - M5, south, 83.916
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_rdata[31:0]``
+     - out
+     - M5, south, 85.020 to 119.052
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_rready``
+     - in
+     - M5, south, 120.156
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_rresp[1:0]``
+     - out
+     - M5, south, 121.260 to 122.316
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``s_axi_rvalid``
+     - out
+     - M5, south, 123.420
+     - axi_clk
+     - 1,080 / 0
+     - 1,080 / 0
+     - 1,080 / 0 on core_clk
+   * - ``scan_in[7:0]``
+     - in
+     - M5, north, 9.036 to 115.356
+     - core_clk
+     - 360 / 0
+     - 360 / 0
+     - 2,000 / 0
+   * - ``scan_out[7:0]``
+     - out
+     - M5, south, 9.132 to 115.452
+     - core_clk
+     - 360 / 0
+     - 360 / 0
+     - 2,000 / 0
+
+axi_clk has a period of 1,800 ps, so each AXI4-Lite port leaves 720 ps to the
+unit. ``rst_n`` and ``axi_clk_en`` leave it 405 ps and ``irq`` 450 ps of the
+900 ps core cycle. The scan ports take 40% of the cycle outside in every
+mode. The derivation of these budgets is in the timing budgets page (Unit
+ports).
+
+Copies side by side
+~~~~~~~~~~~~~~~~~~~
+
+No signal pin is on the east or west edge, so the copies can abut there. Two
+R0 copies at a pitch of 123.984 um meet only with supply shapes, the rail
+ends on M1 and M2 and the M8 strap ends, and each meets the same supply at the
+same height. Their nearest M9 pins are then 14.784 um apart, and a row of 24
+copies is 2,975.6 um wide. If you would rather keep the seams apart, use the
+1.296 um halo on each side, a pitch of 126.576 um. Either way, your signals
+reach each copy from below its south edge and, for ``scan_in``, from above
+its north edge, so rows of units need routing room there and none between
+neighbours. DRC was not run on two abutted copies.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are eight vertical M9 pins each, 1.6 um wide, at a pitch of
+15 um. The first VSS pin spans x = 3.2 to 4.8 um and the first VDD pin
+x = 5.8 to 7.4 um, 1.0 um apart, and the last VDD pin spans x = 110.8 to
+112.4 um. Every pin runs from y = 0.261 to 487.089 um. The unit's own grid
+below them is set in its flow settings.
+
+.. list-table:: The unit's grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - use
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 15.0
+     - the supply pins, VSS centred 4.0 um from the west edge
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 15.0
+     - mesh under M9, its strap ends are pins on the east and west edges
+   * - M7
+     - vertical
+     - 0.16
+     - 0.072
+     - 10.8
+     - straps over the tiles' M6 pins
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54 for each supply
+     - rails of the rows in the control region and the channels
+
+Connect your grid to the M9 pins from the layer above (Pad, through V9) with
+horizontal straps that cross all sixteen pins, as the unit feeds each tile's
+M6 pins from its M7 straps. You cannot draw an M9 strap of your own over the
+pins, because the abstract obstructs M9 over the whole outline.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Each rail has 3% of the supply for its static drop, from your supply to any
+cell in a tile. Sign-off holds the tile to 2.0% and the unit to 1.0%, and the
+rest is yours. Both levels are analysed with ideal supplies, the tile over its
+M6 pins and the unit over the whole length of each M9 pin.
+
+.. list-table:: Static IR drop at TT, 0.70 V, workload activity
+   :header-rows: 1
+
+   * - level and run
+     - VDD
+     - VSS
+   * - tile, sign-off run of 00:41 (PASS)
+     - 0.266%
+     - 0.324%
+   * - unit from its M9 pins to the tile pins, with each tile at 3.584 mW, ``signoff run signoff/msu.toml --only power,ir,levels --out build/integration/signoff_msu`` of 01:20
+     - 0.648%
+     - 0.579%
+   * - tile and unit together
+     - 0.914%
+     - 0.903%
+   * - left to your chip
+     - 2.086% (14.6 mV)
+     - 2.097% (14.7 mV)
+
+The unit's worst point is the clock trunk buffer ``clk_half_7`` at
+(48.168, 224.1) um. The unit's own sign-off run of 00:41 read 0.501% and
+0.569%, because the tile's run had not finished when the unit's power check
+ran, so that run counted the tiles' current as nothing. The second run above
+was made for this page and counts it. Because the unit is analysed with each
+M9 pin held at the supply along its whole length, any drop along the pins
+between your Pad straps falls in your share.
+
+Power per unit
+~~~~~~~~~~~~~~
+
+Sign-off measures power at TT only, with the activity of the bench's workload
+run (back-to-back squarings without checkpoints at 1.11 GHz, over 36,770 ns)
+simulated on each level's final netlist. The tile's activity is that of
+tile 15 in the same run, and each of the sixteen tiles counts with it.
+``python3 scripts/unit_power.py --views build/handoff/msu_tile`` repeats that
+analysis in OpenSTA at SS, TT and FF, with the final netlists, the extracted
+parasitics and the activity files of the sign-off run of 00:41, and the tiles
+as their hand-off views in the unit's session. It writes
+``build/integration/power/summary.tsv``. At TT it gives the sign-off figures of
+both levels to within 0.01%. The table is from its run of 01:42.
+
+.. list-table:: Power at the workload's activity (mW)
+   :header-rows: 1
+
+   * - corner
+     - one tile, dynamic / leakage
+     - top, dynamic / leakage
+     - unit, dynamic
+     - unit, leakage
+     - unit, total
+   * - SS, 0.63 V, 100 C
+     - 3.034 / 0.484
+     - 1.582 / 0.295
+     - 50.12
+     - 8.04
+     - 58.16
+   * - TT, 0.70 V, 25 C
+     - 3.514 / 0.070
+     - 1.861 / 0.038
+     - 58.08
+     - 1.16
+     - 59.24
+   * - FF, 0.77 V, 0 C
+     - 4.677 / 0.043
+     - 2.484 / 0.022
+     - 77.32
+     - 0.71
+     - 78.03
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The unit's views carry no power data, so a power analysis of your
+chip on the views counts each unit as nothing. Add these figures instead.
+
+Clocks and resets
+-----------------
+
+Core clock
+~~~~~~~~~~
+
+``core_clk`` enters on ``clk``, a clock pin of 5.67 fF at SS, and reaches
+every register of the unit and its tiles through the unit's own tree. The
+views give the insertion delay from ``clk`` to the registers as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` groups of ``clk``. All 24
+copies have the same tree, so you balance your tree to their ``clk`` pins.
+
+.. list-table:: Clock insertion from ``clk`` (ps, rising edge)
+   :header-rows: 1
+
+   * - corner
+     - views, min / max at 20 ps transition
+     - the same with 5% derates
+     - flat, earliest early / latest late arrival
+     - mean arrival at the unit's registers, core_clk / axi_clk
+   * - SS
+     - 320.6 / 375.1
+     - 304.6 / 393.9
+     - 311.0 / 402.7
+     - 370.0 / 363.3
+   * - TT
+     - 253.9 / 292.0
+     - 241.2 / 306.6
+     - 244.4 / 311.3
+     - 275.3 / 269.0
+   * - FF
+     - 203.2 / 253.5
+     - 193.1 / 266.2
+     - 194.6 / 269.0
+     - 221.0 / 215.1
+
+The view figures are from the hand-off views. The flat figures are from
+``build/targets/flat_*/clock.tsv`` of the ``make targets`` run of 01:13 to
+01:23, which timed the unit with the tiles' netlists and parasitics over all
+39,932 registers. They include the BUFx4f_ASAP7_75t_L that the unit's
+constraints put on ``clk``, and with the 5% derates the views lie within
+9 ps of them. The mean arrivals are the sign-off figures
+``clock_arrival_*_func_*_ns`` of the run of 00:41.
+
+The unit's port budgets count from the mean arrival, so clock the fabric's
+registers that talk to a unit at about that time after the unit's ``clk``
+pin, 370 ps at SS, 275 ps at TT and 221 ps at FF. The views state a minimum
+period of 873.2 ps at SS on ``clk``.
+
+AXI clock enable
+~~~~~~~~~~~~~~~~
+
+axi_clk is ``core_clk`` through a clock gate in the control region, enabled
+by ``axi_clk_en``. Drive ``axi_clk_en`` high in every second core cycle, in
+the cycle that ends on an axi_clk edge, from the same divider that makes your
+fabric's AXI clock. The unit's axi_clk then rises on the same core edges as
+the fabric's, and its phase never depends on reset. ``axi_clk_en`` has an
+input delay of at most 495 ps and at least 0 against ``core_clk``. The enable
+goes straight to the gate, whose latch closes at the rising core edge near
+the root of the unit's tree, so the 405 ps inside are shortened by the tree
+depth up to the mean arrival. Sign-off times this path in every mode.
+
+Reset
+~~~~~
+
+``rst_n`` is the only reset, synchronous and active low, and it clears both
+clock domains. Hold it low for at least four consecutive core edges, so that
+two axi_clk edges sample it low. While it is low:
+
+- keep ``axi_clk_en`` toggling,
+- keep every AXI VALID low, as the AXI protocol requires.
+
+A handshake that completes at the first axi_clk edge that samples ``rst_n``
+low is accepted, but its effect and its response are lost. From the next
+axi_clk edge until the first axi_clk edge after ``rst_n`` is sampled high,
+every ready and valid output of the slave and ``irq`` are low. The edge after
+the one that samples ``rst_n`` high can complete a handshake. A reset in a
+run stops the run and drops any checkpoint. It does not clear the value, the
+fold table or the checkpoint register. The interface page (Reset)
+gives the full behaviour.
+
+Timing at the chip level
+------------------------
+
+A model has no generated clock, so the views time the AXI4-Lite ports
+against ``clk``. Time them as two-cycle paths of ``core_clk``, launched and
+captured on the edges that ``axi_clk_en`` selects.
+``tests/cases/views/one_unit.sdc`` does this for one unit on a chip, and you
+can start from it:
+
+.. code-block:: tcl
+
+   # Core clock at the unit's clk pin
+   create_clock -name core_clk -period 900 [get_ports clk]
+   set_clock_uncertainty -setup 27 [get_clocks core_clk]
+   set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+   # On-chip variation
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+   set_timing_derate -early 0.95 -net_delay
+   set_timing_derate -late 1.05 -net_delay
+
+   # Test controls, static in functional mode
+   set_case_analysis 0 [get_ports scan_en]
+   set_case_analysis 0 [get_ports test_mode]
+
+   # Fabric drivers and loads
+   set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+   set_load 5 [all_outputs]
+
+   # AXI4-Lite slave on the divided clock: two core cycles, launched and captured on the edges that
+   # axi_clk_en selects
+   set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+     s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+   set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+     s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+   set_input_delay -clock core_clk -max 1080 $axi_inputs
+   set_input_delay -clock core_clk -min 0 $axi_inputs
+   set_output_delay -clock core_clk -max 1080 $axi_outputs
+   set_output_delay -clock core_clk -min 0 $axi_outputs
+   set_multicycle_path 2 -setup -from $axi_inputs
+   set_multicycle_path 1 -hold -from $axi_inputs
+   set_multicycle_path 2 -setup -to $axi_outputs
+   set_multicycle_path 1 -hold -to $axi_outputs
+
+   # Reset, the divider's enable and the interrupt
+   set_input_delay -clock core_clk -max 495 [get_ports {rst_n axi_clk_en}]
+   set_input_delay -clock core_clk -min 0 [get_ports {rst_n axi_clk_en}]
+   set_output_delay -clock core_clk -max 450 [get_ports irq]
+   set_output_delay -clock core_clk -min 0 [get_ports irq]
+
+   # Scan chains, 40% of the cycle outside
+   set_input_delay -clock core_clk -max 360 [get_ports {scan_in[*]}]
+   set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
+   set_output_delay -clock core_clk -max 360 [get_ports {scan_out[*]}]
+   set_output_delay -clock core_clk -min 0 [get_ports {scan_out[*]}]
+
+The file sets the clock ideal at the unit's ``clk`` pin and counts every
+port delay from there. On your chip the port delays come from your own
+registers, clocked by your tree at about the unit's mean register arrival. Read
+alone, the file shows what an unbalanced tree would do. In the ``make
+targets`` run of 01:13 to 01:23 it left the unit on its views at SS with
+setup slack of -118 ps at ``irq``, -47 ps at ``scan_out`` and -26 ps at the
+AXI outputs, and hold slack of -286 ps at the AXI inputs. Each of these moves
+by the fabric's clock arrival once your tree is built.
+
+Test
+----
+
+The unit has three modes, set by two static inputs. Both are held by case
+analysis in every mode and are timed in none, so change them with the clock
+stopped or at the shift period.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` period
+     - effect
+   * - func
+     - 0
+     - 0
+     - 900 ps
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - 5,000 ps
+     - every clock gate open, the AXI registers on core_clk, ``irq`` low
+   * - capture
+     - 0
+     - 1
+     - 900 ps
+     - at-speed capture, ``irq`` low
+
+There are eight chains. Each enters tile 0 from ``scan_in`` on the north
+edge, passes south through all sixteen tiles, 298 or 299 flops in each, and
+ends in flops of the control region before ``scan_out`` on the south edge.
+Every scan flop is an SDFH, whose only output is QN, and chains of odd length
+give out the complement of what was shifted in. The lengths and polarities
+are from the scan flush bench on the final netlists of the sign-off run of
+00:41 (``tests/scan/scan_flush_tb.sv``, ``build/integration/scan/unit_flush.log``,
+PASS), and the tile's share from ``scripts/check_floorplan.py`` on the tile's
+finished layout. The end flops were traced in the same netlists.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - flops (per tile)
+     - ``scan_out``
+     - first flop, in ``tile[0].u_tile``
+     - last flop, in the control region
+   * - 0
+     - 4,996 (299)
+     - as shifted in
+     - ``slice[0].u_slice.table_entry[4].entry_value[1]$_DFF_P_``
+     - ``u_axi_slave.write_address[7]$_DFF_P_``
+   * - 1
+     - 4,995 (299)
+     - inverted
+     - ``slice[0].u_slice.table_entry[3].entry_value[4]$_DFF_P_``
+     - ``u_axi_slave.write_data[15]$_DFF_P_``
+   * - 2
+     - 4,980 (298)
+     - as shifted in
+     - ``slice[1].u_slice.table_entry[13].entry_value[2]$_DFF_P_``
+     - ``u_axi_slave.write_data[26]$_DFF_P_``
+   * - 3
+     - 4,995 (299)
+     - inverted
+     - ``slice[1].u_slice.table_entry[18].entry_value[3]$_DFF_P_``
+     - ``reset_n$_DFF_P_``
+   * - 4
+     - 4,996 (299)
+     - as shifted in
+     - ``slice[1].u_slice.table_entry[17].entry_value[20]$_DFF_P_``
+     - ``u_checkpoint.slot[41].value[2]$_DFF_P_``
+   * - 5
+     - 4,995 (299)
+     - inverted
+     - ``slice[1].u_slice.table_entry[18].entry_value[16]$_DFF_P_``
+     - ``u_checkpoint.slot[41].value[21]$_DFF_P_``
+   * - 6
+     - 4,980 (298)
+     - as shifted in
+     - ``slice[2].u_slice.table_entry[16].entry_value[0]$_DFF_P_``
+     - ``u_axi_slave.r_pending$_DFFE_PP_``
+   * - 7
+     - 4,995 (299)
+     - inverted
+     - ``setup_q[28]$_DFF_P_``
+     - ``u_axi_slave.s_axi_rresp[0]$_DFF_P_``
+
+The chains hold 39,932 flops, 2,390 in each tile and 1,692 in the control
+region. A full load of the longest chain takes 4,996 shift cycles, 24.98 us
+at 5,000 ps. In shift the scan ports leave 2,000 ps outside the unit, and the
+unit's setup slack in shift was +2,629 ps at SS in the sign-off run of 00:41.
+
+The models
+----------
+
+Conditions
+~~~~~~~~~~
+
+The router wrote each view from the routed unit, one corner a session, with
+the ASAP7 cell libraries of the LVT and SLVT flavours at that corner and the
+tile's own views for the sixteen tiles. Each session:
+
+- read the functional constraints of the unit, with the 5% cell and net
+  derates, on the built clock tree,
+- read the parasitics of the final layout from OpenROAD's extractor with the
+  kit's rules and via resistances, the same file that sign-off extracts,
+- left out the port drivers (``no_port_drivers`` set to 1), so the drive at
+  each input is yours.
+
+The setup and hold tables of each input were then set from a timing session
+of the unit itself at 20 ps of clock and data transition, without clock
+uncertainty and without pessimism removal (``scripts/port_checks.tcl``), and
+written into the views by ``scripts/correct_view.py``. Your constraints add
+the uncertainty. The same session drives each input from a BUFx4f_ASAP7_75t_L
+through the input's extracted wire, and the pin's capacitance is set to the
+lumped load that gives that buffer the same delay, never more than the
+wire's and pins' total. The tile's views were written the same way, with the
+feed-through buffer BUFx6f_ASAP7_75t_SL of the neighbouring tile as driver.
+
+Accuracy
+~~~~~~~~
+
+``make unit-views-slack`` times one unit on a chip with
+``tests/cases/views/one_unit.sdc`` twice, once on the hand-off views and once flat with
+the tiles' netlists and the parasitics of both levels, and compares the slack
+at each of the 127 timed ports. The table gives flat slack less view slack in
+the ``make targets`` run of 01:13 to 01:23, over the ports of each class. A
+positive figure means that the views are pessimistic. Every port is within
+3.9 ps, against a limit of 10 ps.
+
+.. list-table:: Unit views against flat timing (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - AXI4-Lite inputs
+     - 0.8 to 3.7
+     - 0.6 to 3.9
+     - 0.6 to 3.4
+     - -3.0 to -0.6
+     - -3.1 to -0.6
+     - -2.8 to -0.6
+   * - AXI4-Lite outputs
+     - 0.0 to 0.4
+     - 0.1 to 0.6
+     - 0.1 to 0.4
+     - 0.1 to 0.6
+     - 0.1 to 0.4
+     - 0.0 to 0.2
+   * - ``rst_n``
+     - 1.4
+     - 1.3
+     - 1.1
+     - -1.3
+     - -1.2
+     - -1.2
+   * - ``axi_clk_en``
+     - 0.8
+     - 0.8
+     - 0.9
+     - -0.7
+     - -0.7
+     - -0.7
+   * - ``irq``
+     - -0.7
+     - -0.1
+     - 0.0
+     - 0.5
+     - 0.1
+     - 0.1
+   * - ``scan_in``, ``scan_out``
+     - 0.1 to 0.9
+     - 0.3 to 0.9
+     - 0.1 to 0.9
+     - -0.6 to 0.5
+     - -0.8 to 0.4
+     - -0.8 to 0.3
+
+The views are optimistic for hold at the AXI4-Lite inputs by up to 3.1 ps,
+so keep that much margin on your hold paths into the unit. The tile's views,
+on which the unit's views were timed, were compared with flat timing at all
+8,099 timed tile ports (``make boundary-slack``). The broadcasts
+(``overflow``, ``digit``, ``control``), which cross all sixteen tiles, are
+pessimistic for setup by up to 8.7 ps, the ``overflow`` inputs are
+optimistic for hold by up to 4.7 ps, and the other buses are within 1.9 ps.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The generated clock axi_clk, so the AXI4-Lite ports are timed against
+  ``clk`` as above.
+- Signal integrity. Neither the views nor sign-off account for crosstalk.
+- The wire from each pin into the unit. Each pin has one lumped capacitance,
+  set for a BUFx4f_ASAP7_75t_L driver, and the rest is inside the arcs. A much
+  stronger or weaker driver sees a slightly different load.
+- Corners of the wires. The kit has one set of extraction rules, so the
+  wires are the same at SS, TT and FF and only the cells change.
+- The shift and capture modes. The views were written in the functional mode,
+  and their arcs serve the other modes with your periods.
+- Power. The views have no internal power or leakage, as noted under Power.
+
+What was not measured
+~~~~~~~~~~~~~~~~~~~~~
+
+No chip has been built with these views. DRC was run on the unit alone in
+R0, not on abutted copies or in any other orientation. The IR drop assumes
+ideal supplies on the M9 pins, not your feed points. Power was measured for
+the workload in the functional mode only, without glitches, and not in shift
+or capture. The chip-level timing above is that of one unit with an ideal
+clock at ``clk``.
