@@ -219,17 +219,41 @@ by 520 ps, and receives the southbound buses 200 ps after its mean clock.
 Exceptions
 ----------
 
-There are no false paths, multicycle paths or delay limits. Each mode holds
-``scan_en`` and ``test_mode`` by case analysis, because both are static
-within a mode and the three modes together cover the logic they select. The
+There are no false paths, multicycle paths or delay limits. The sign-off
+command counts two exceptions at each level, the case analysis on the two
+test controls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - reason
+   * - ``msu_tile``
+     - ``set_case_analysis`` on ``scan_en_in``, 1 in shift, 0 otherwise
+     - scan enable opens every clock gate in shift and is static within a mode
+   * - ``msu_tile``
+     - ``set_case_analysis`` on ``test_mode_in``, 1 in shift and capture
+     - test mode reaches only its feed-through in the tile and is static within a mode
+   * - ``msu``
+     - ``set_case_analysis`` on ``scan_en``, 1 in shift, 0 otherwise
+     - scan enable opens every clock gate in shift and is static within a mode
+   * - ``msu``
+     - ``set_case_analysis`` on ``test_mode``, 1 in shift and capture
+     - test mode holds ``irq`` low in both test modes and is static within a mode
+
+The three modes together cover the logic that the two controls select. The
 generated clock axi_clk sits on the GCLK pin of the divider's clock gate
 (``u_clock_divider.u_axi_gate.u_icg``), which is where the AXI registers'
 clock begins. In shift it is not created, since scan_en holds the gate open
 and the AXI registers then run on core_clk.
 
 The layout must leave the instantiated clock gates in place, and it must
-write the tile's timing views from these files with ``no_port_drivers`` set
-to 1, which leaves out the driving cells.
+write the timing views from these files with ``no_port_drivers`` set to 1,
+which leaves out the driving cells. The session that sets the views' port
+checks also sets ``port_budgets`` to 0 and places its own port delays, and
+flat sessions across the tiles hand in the unit's reference pins as
+``port_reference``. Sign-off sets none of these.
 
 Check against synthesis
 -----------------------
