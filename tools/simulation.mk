@@ -14,7 +14,7 @@ reset-x:
 reset-x-fails:
 	rm -rf build/reset_x && mkdir -p build/reset_x
 	cp -r rtl tb tests designs build/reset_x/
-	cd build/reset_x && patch -p1 -s < tests/reset_x/lost_reset.patch
+	cd build/reset_x && patch -p1 -s < tests/cases/reset_x/lost_reset.patch
 	cd build/reset_x && ! $(SIM) --top msu_reset_x_tb $(RESET_X_FILES)
 	@echo "reset-x-fails: the check failed on the broken copy, as it must"
 
