@@ -35,8 +35,8 @@ tile-report: build/msu_tile/report.log
 unit-report: build/msu/report.log
 images: doc/images/msu_tile.png doc/images/msu.png
 
-tile-routed: build/msu_tile/msu_tile.gds
-unit-routed: build/msu/msu.gds
+tile-routed: build/msu_tile/msu_tile.gds $(TILE_VIEWS)
+unit-routed: build/msu/msu.gds $(UNIT_VIEWS)
 routed: tile-routed unit-routed
 gds: build/msu_tile/msu_tile.gds build/msu/msu.gds
 
