@@ -9,11 +9,11 @@ abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
 ``msu_FF.lib`` alone. The hand-off page lists the files and how they are
 rebuilt.
 
-The figures come from the layouts of commit ``a3783d5``, whose flow, RTL and
-constraints are those of ``5f99e07``. The views and the abstract are those
-that ``make handoff`` wrote into ``build/handoff/`` at 01:03 UTC on
-2026-12-26, and the sign-off run of both levels cited below started at 00:41
-UTC on the same day.
+The figures come from the release run of commit ``e30fcfb``, which ran
+``make signoff`` and ``make handoff`` from a clean checkout on 2026-12-26.
+The views, the abstract and the constraints are those that run wrote into
+``build/handoff/``, and where a figure comes from another run, the text
+names it.
 
 Placing the unit
 ----------------
@@ -349,10 +349,10 @@ M6 pins and the unit over the whole length of each M9 pin.
    * - level and run
      - VDD
      - VSS
-   * - tile, sign-off run of 00:41 (PASS)
+   * - tile, release run
      - 0.266%
      - 0.324%
-   * - unit from its M9 pins to the tile pins, with each tile at 3.584 mW, ``signoff run signoff/msu.toml --only power,ir,levels --out build/integration/signoff_msu`` of 01:20
+   * - unit from its M9 pins to the tile pins, each tile at 3.584 mW, release run
      - 0.648%
      - 0.579%
    * - tile and unit together
@@ -363,10 +363,9 @@ M6 pins and the unit over the whole length of each M9 pin.
      - 2.097% (14.7 mV)
 
 The unit's worst point is the clock trunk buffer ``clk_half_7`` at
-(48.168, 224.1) um. The unit's own sign-off run of 00:41 read 0.501% and
-0.569%, because the tile's run had not finished when the unit's power check
-ran, so that run counted the tiles' current as nothing. The second run above
-was made for this page and counts it. Because the unit is analysed with each
+(48.168, 224.1) um. The unit's analysis counts each tile's current from the
+tile's own run, so it needs that run first, as ``make signoff`` orders
+them. Because the unit is analysed with each
 M9 pin held at the supply along its whole length, any drop along the pins
 between your Pad straps falls in your share.
 
@@ -379,8 +378,9 @@ simulated on each level's final netlist. The tile's activity is that of
 tile 15 in the same run, and each of the sixteen tiles counts with it.
 ``python3 scripts/unit_power.py --views build/handoff/msu_tile`` repeats that
 analysis in OpenSTA at SS, TT and FF, with the final netlists, the extracted
-parasitics and the activity files of the sign-off run of 00:41, and the tiles
-as their hand-off views in the unit's session. It writes
+parasitics and the activity files of the sign-off runs of 2026-12-26 00:41
+UTC, on the same layouts as the release, and the tiles as their hand-off
+views in the unit's session. It writes
 ``build/integration/power/summary.tsv``. At TT it gives the sign-off figures of
 both levels to within 0.01%. The table is from its run of 01:42.
 
@@ -453,12 +453,13 @@ copies have the same tree, so you balance your tree to their ``clk`` pins.
      - 221.0 / 215.1
 
 The view figures are from the hand-off views. The flat figures are from
-``build/targets/flat_*/clock.tsv`` of the ``make targets`` run of 01:13 to
-01:23, which timed the unit with the tiles' netlists and parasitics over all
+``build/targets/flat_*/clock.tsv`` of the release run's ``make targets``,
+which timed the unit with the tiles' netlists and parasitics over all
 39,932 registers. They include the BUFx4f_ASAP7_75t_L that the unit's
 constraints put on ``clk``, and with the 5% derates the views lie within
 9 ps of them. The mean arrivals are the sign-off figures
-``clock_arrival_*_func_*_ns`` of the run of 00:41.
+``clock_arrival_*_func_*_ns`` of the sign-off run of 2026-12-26 00:41 UTC,
+on the same layout.
 
 The unit's port budgets count from the mean arrival, so clock the fabric's
 registers that talk to a unit at about that time after the unit's ``clk``
@@ -558,7 +559,8 @@ The file sets the clock ideal at the unit's ``clk`` pin and counts every
 port delay from there. On your chip the port delays come from your own
 registers, clocked by your tree at about the unit's mean register arrival. Read
 alone, the file shows what an unbalanced tree would do. In the ``make
-targets`` run of 01:13 to 01:23 it left the unit on its views at SS with
+targets`` run of 2026-12-26 01:13 UTC, on the same layouts as the release,
+it left the unit on its views at SS with
 setup slack of -118 ps at ``irq``, -47 ps at ``scan_out`` and -26 ps at the
 AXI outputs, and hold slack of -286 ps at the AXI inputs. Each of these moves
 by the fabric's clock arrival once your tree is built.
@@ -692,7 +694,7 @@ Accuracy
 ``tests/cases/views/one_unit.sdc`` twice, once on the hand-off views and once flat with
 the tiles' netlists and the parasitics of both levels, and compares the slack
 at each of the 127 timed ports. The table gives flat slack less view slack in
-the ``make targets`` run of 01:13 to 01:23, over the ports of each class. A
+the release run's ``make targets``, over the ports of each class. A
 positive figure means that the views are pessimistic. Every port is within
 3.9 ps, against a limit of 10 ps.
 

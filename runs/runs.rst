@@ -99,3 +99,30 @@ record of its own beside this table.
      - 0
      - 0
      - 60,424 die, 123.984 x 487.350
+   * - :doc:`views-1`
+     - msu
+     - full sign-off, FAIL on levels and record only
+     - +26.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
+   * - :doc:`release-1`
+     - msu_tile
+     - clean build, full sign-off, PASS
+     - +0.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`release-1`
+     - msu
+     - clean build, full sign-off, PASS
+     - +26.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
