@@ -15,8 +15,6 @@ TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
 TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib \
   build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib
-TILE_LAYOUT_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.layout.lib \
-  build/msu_tile/msu_tile_TT.layout.lib build/msu_tile/msu_tile_FF.layout.lib
 UNIT_VIEWS = build/msu/msu.lef build/msu/msu_SS.lib build/msu/msu_TT.lib build/msu/msu_FF.lib
 
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_checks_$(corner).tsv build/msu/port_checks_$(corner).tsv)
@@ -103,7 +101,7 @@ build/$(1)/$(1).gds: build/$(1)/12_finish.def flow/gds.py $(5)
 endef
 
 $(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),,,))
-$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_LAYOUT_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
+$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
 
 # Final parasitics of each level, with the open extractor and rules that sign-off uses
 build/msu_tile/final.spef: build/msu_tile/12_finish.def flow/extract.tcl
@@ -153,12 +151,6 @@ build/msu_tile/msu_tile_%.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/
 	python3 scripts/correct_view.py --view $< --checks build/msu_tile/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
 	  --drives build/msu_tile/port_drives_$*.tsv --driver $(TILE_DRIVER) --driver-lib $(call driver_lib,SLVT,$*) \
 	  --out $@ --report build/msu_tile/view_shifts_$*.tsv
-
-# The unit's layout flow reads the views without that capacitance step. With it, its placement
-# and clock tree came out 145 ps short of setup in the flow's own timing.
-build/msu_tile/msu_tile_%.layout.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/port_checks_%.tsv scripts/correct_view.py
-	python3 scripts/correct_view.py --view $< --checks build/msu_tile/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
-	  --out $@ --report build/msu_tile/layout_shifts_$*.tsv
 
 # The same for the unit, timed on the tile views
 build/msu/port_checks_%.tsv: build/msu/12_finish.v build/msu/final.spef build/msu_tile/msu_tile_%.lib scripts/port_checks.tcl \

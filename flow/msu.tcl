@@ -4,7 +4,7 @@ set sdc constraints/msu_func.sdc
 set vts {L SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set macro_lefs {build/msu_tile/msu_tile.lef}
-set macro_libs {SS build/msu_tile/msu_tile_SS.layout.lib TT build/msu_tile/msu_tile_TT.layout.lib FF build/msu_tile/msu_tile_FF.layout.lib}
+set macro_libs {SS build/msu_tile/msu_tile_SS.lib TT build/msu_tile/msu_tile_TT.lib FF build/msu_tile/msu_tile_FF.lib}
 
 # floorplan: one column of tiles over the control region
 set site asap7sc7p5t

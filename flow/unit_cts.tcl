@@ -144,6 +144,13 @@ foreach delay $delays {
 # Legalize the new buffers and measure again
 detailed_placement
 check_placement -verbose
+
+# Fix the trunk and the chain where they stand. Under dont_touch alone, later repairs still move
+# buffers: a repair_design step that moves kept buffers towards the pins of blocks (RSZ-9984)
+# once took the trunk's nodes of 14 tiles up to 300 um north of their channels.
+foreach buffer [concat $trunk $delays] {
+  $buffer setPlacementStatus FIRM
+}
 global_route
 estimate_parasitics -global_routing
 set pin_times [lmap iterm $tile_pins {pin_arrival $iterm}]

@@ -45,10 +45,14 @@ foreach inst [lreverse $tile_list] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $side_margin -halo_width_y $row_height
 
-# Give the tie-offs above tile 0 a cell of their own for each bus, in the north channel
+# Give each tied input of tile 0 a tie cell of its own, in the north channel beside its pin. With
+# one cell for each bus, placement split the nets into a cell a pin and legalized the new cells,
+# which joined no fence, in the channel under tile 0, 25 um from their pins; repair then found
+# those nets too long (RSZ-9918) and moved other kept buffers, the clock trunk among them, by
+# up to 420 um towards them (RSZ-9984).
 set north_y [expr {$die_height - $margin - $north_channel / 2}]
 set tile_zero [lindex $tile_list 0]
-set tie_groups {}
+set tied {}
 foreach inst [$block getInsts] {
   if {![string match TIELO* [[$inst getMaster] getName]]} {
     continue
@@ -57,25 +61,25 @@ foreach inst [$block getInsts] {
   set net [[lindex [$inst getITerms] 0] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] eq $tile_zero} {
-      regexp {^(\w+)_in} [[$iterm getMTerm] getName] -> bus
-      dict lappend tie_groups $bus $iterm
+      lappend tied $iterm
     }
   }
 }
-dict for {bus iterms} $tie_groups {
-  set tie [odb::dbInst_create $block $tie_master tie_$bus]
-  set net [odb::dbNet_create $block tie_${bus}_net]
+foreach iterm $tied {
+  set pin [[$iterm getMTerm] getName]
+  set name [string map {[ _ ] _} $pin]
+  set tie [odb::dbInst_create $block $tie_master tie_$name]
+  set net [odb::dbNet_create $block tie_${name}_net]
   [lindex [$tie getITerms] 0] connect $net
-  set x 0
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-    incr x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-  }
-  $tie setLocation [expr {$x / [llength $iterms]}] [dbu $north_y]
+  $iterm disconnect
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [dbu $north_y]
   $tie setPlacementStatus PLACED
-  puts "tie_$bus holds [llength $iterms] inputs of tile 0"
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
 }
+puts "tie cells: [llength $tied] inputs of tile 0, one cell each"
 foreach inst [$block getInsts] {
   if {[string match TIELO* [[$inst getMaster] getName]] && ![string match tie_* [$inst getName]]} {
     set net [[lindex [$inst getITerms] 0] getNet]
