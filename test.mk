@@ -9,7 +9,8 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 .PHONY: test function early routed-checks floorplan-check floorplan-check-fails
 
 # Everything that CI runs, in the order that fails soonest
-test: function reset-x reset-x-fails routed early routed-checks floorplan-check floorplan-check-fails scan-flush scan-flush-fails equivalence
+test: function reset-x reset-x-fails routed early routed-checks floorplan-check floorplan-check-fails scan-flush scan-flush-fails \
+  handoff equivalence
 	@echo "test: all checks passed"
 
 # Bench, coverage and mutants of both levels under the sign-off command
