@@ -11,7 +11,7 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: signoff signoff-tile signoff-unit targets
 .PHONY: flat-timing flat-timing-fails boundary-slack boundary-slack-fails
 .PHONY: slvt-share slvt-share-fails clock-tree clock-tree-fails ir-drop ir-drop-fails
-.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails
+.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails view-power-table
 
 # Rebuild both levels, sign them off, then run every check of the project's own.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
@@ -171,3 +171,11 @@ ir-drop-fails:
 	  --report msu $(TARGETS_DIR)/doctored/msu_report.json
 	! python3 scripts/check_ir_drop.py $(IR_REPORTS) --most 0.1
 	@echo "ir-drop-fails: the check failed on the doctored report and the tighter limit, as it must"
+
+# Write the views' power table from the sign-off runs of both levels. The runs do not record the
+# commit of the layouts that they judged, so name them, as in
+#   make view-power-table LAYOUT_COMMITS="msu_tile=54ea56b msu=5c4ee2c"
+view-power-table:
+	@mkdir -p $(TARGETS_DIR)/view_power_table
+	python3 scripts/unit_power.py --signoff $(TARGET_SIGNOFF) --views $(TARGET_VIEWS) --out $(TARGETS_DIR)/view_power_table \
+	  $(addprefix --layout-commit ,$(LAYOUT_COMMITS)) --table flow/view_power.tsv
