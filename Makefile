@@ -17,6 +17,13 @@ TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib \
   build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib
 UNIT_VIEWS = build/msu/msu.lef build/msu/msu_SS.lib build/msu/msu_TT.lib build/msu/msu_FF.lib
 
+# The unit's layout reads the tile views for their timing alone. It follows the files that set that
+# timing and only waits for the views, so that new power figures in them leave the layout as it is.
+# A change to the timing corrections in scripts/correct_view.py needs build/msu/1_floorplan.odb
+# removed by hand.
+TILE_TIMING = build/msu_tile/msu_tile.lef $(foreach corner,SS TT FF,build/msu_tile/msu_tile_$(corner).raw.lib \
+  build/msu_tile/port_checks_$(corner).tsv)
+
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_checks_$(corner).tsv build/msu/port_checks_$(corner).tsv)
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_drives_$(corner).tsv build/msu/port_drives_$(corner).tsv)
 
@@ -101,7 +108,7 @@ build/$(1)/$(1).gds: build/$(1)/12_finish.def flow/gds.py $(5)
 endef
 
 $(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),,,))
-$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
+$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_TIMING) | $(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
 
 # Final parasitics of each level, with the open extractor and rules that sign-off uses
 build/msu_tile/final.spef: build/msu_tile/12_finish.def flow/extract.tcl
@@ -145,12 +152,16 @@ build/msu_tile/port_checks_%.tsv: build/msu_tile/12_finish.v build/msu_tile/fina
 	  || { tail -5 build/msu_tile/port_checks_$*.log; exit 1; }
 	@tail -1 build/msu_tile/port_checks_$*.log
 
-# Tile views with their setup and hold tables set from those checks, and each input's capacitance
-# set to what the feed-through buffer of the neighbouring tile sees through the input's wire
-build/msu_tile/msu_tile_%.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/port_checks_%.tsv scripts/correct_view.py
+# Tile views with their setup and hold tables set from those checks, each input's capacitance set
+# to what the feed-through buffer of the neighbouring tile sees through the input's wire, and the
+# tile's power from the last sign-off runs
+VIEW_POWER = flow/view_power.tsv
+
+build/msu_tile/msu_tile_%.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/port_checks_%.tsv scripts/correct_view.py \
+  $(VIEW_POWER)
 	python3 scripts/correct_view.py --view $< --checks build/msu_tile/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
 	  --drives build/msu_tile/port_drives_$*.tsv --driver $(TILE_DRIVER) --driver-lib $(call driver_lib,SLVT,$*) \
-	  --out $@ --report build/msu_tile/view_shifts_$*.tsv
+	  --power $(VIEW_POWER) --corner $* --out $@ --report build/msu_tile/view_shifts_$*.tsv
 
 # The same for the unit, timed on the tile views
 build/msu/port_checks_%.tsv: build/msu/12_finish.v build/msu/final.spef build/msu_tile/msu_tile_%.lib scripts/port_checks.tcl \
@@ -162,10 +173,10 @@ build/msu/port_checks_%.tsv: build/msu/12_finish.v build/msu/final.spef build/ms
 	  || { tail -5 build/msu/port_checks_$*.log; exit 1; }
 	@tail -1 build/msu/port_checks_$*.log
 
-build/msu/msu_%.lib: build/msu/msu_%.raw.lib build/msu/port_checks_%.tsv scripts/correct_view.py
+build/msu/msu_%.lib: build/msu/msu_%.raw.lib build/msu/port_checks_%.tsv scripts/correct_view.py $(VIEW_POWER)
 	python3 scripts/correct_view.py --view $< --checks build/msu/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
 	  --drives build/msu/port_drives_$*.tsv --driver $(UNIT_DRIVER) --driver-lib $(call driver_lib,LVT,$*) \
-	  --out $@ --report build/msu/view_shifts_$*.tsv
+	  --power $(VIEW_POWER) --corner $* --out $@ --report build/msu/view_shifts_$*.tsv
 
 # Layout pictures from the routed DEF: the tile with every layer that it routes on, the unit
 # without its M8 and M9 straps, which would cover the rest

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Port checks of a timing view, set from the block's own timing session."""
+"""Port checks of a timing view, set from the block's own timing session, and its power."""
 
 import argparse
 import gzip
 import re
 import sys
+import textwrap
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 EDGES = {"rise_constraint": "rise", "fall_constraint": "fall"}
@@ -107,6 +108,131 @@ def load_for(curve, added):
     return (low + high) / 2
 
 
+POWER_HEADER = ["level", "corner", "leakage_mw", "dynamic_mw", "energy_fj"]
+POWER_UNITS = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6, "mW": 1e-3, "W": 1.0}
+CAPACITANCE_UNITS = {"ff": 1e-15, "pf": 1e-12, "nf": 1e-9}
+VOLTAGE_UNITS = {"mV": 1e-3, "V": 1.0}
+
+
+def read_power(path, level, corner):
+    """One level's power at one corner, and the notes on its source, from the table of unit_power.py."""
+    notes = {}
+    rows = []
+    with open(path) as table:
+        for line in table:
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                note = re.match(r"# (activity|period_ps|run \w+): (.+)$", line)
+                if note:
+                    notes[note.group(1)] = note.group(2)
+                continue
+            rows.append(line.split("\t"))
+    if not rows or rows[0] != POWER_HEADER:
+        fail(f"unexpected header in {path}")
+    for row in rows[1:]:
+        if len(row) != len(POWER_HEADER):
+            fail(f"unparsed line in {path}: {' '.join(row)}")
+    for key in ("activity", "period_ps", f"run {level}"):
+        if key not in notes:
+            fail(f"{path} does not give its {key}")
+    found = [row for row in rows[1:] if row[:2] == [level, corner]]
+    if len(found) != 1:
+        fail(f"{path} has {len(found)} rows for {level} at {corner}")
+    leakage, dynamic, energy = (float(value) for value in found[0][2:])
+    period = float(notes["period_ps"])
+    if leakage <= 0 or dynamic <= 0:
+        fail(f"{path} gives {level} at {corner} no power")
+    if abs(energy - dynamic * period) > 0.001 * energy:
+        fail(f"{path} gives {level} at {corner} {energy} fJ, not its {dynamic} mW over {period} ps")
+    return {"leakage_mw": leakage, "dynamic_mw": dynamic, "energy_fj": energy, "period_ps": period,
+            "activity": notes["activity"], "run": notes[f"run {level}"]}
+
+
+def group_end(text, start):
+    """Index of the brace that closes the group opened at or after start."""
+    depth = 0
+    for brace in re.finditer(r"[{}]", text[start:]):
+        depth += 1 if brace.group() == "{" else -1
+        if not depth:
+            return start + brace.start()
+    fail("a group without its end")
+
+
+def add_power(text, power, corner):
+    """Give the view its leakage, and its dynamic power as the clock pin's energy in each cycle."""
+    if re.search(r"\b(cell_leakage_power|leakage_power|internal_power)\b", text):
+        fail("the view carries power already")
+    cells = list(re.finditer(r'\n( *)cell \("?(\w+)"?\) \{', text))
+    if len(cells) != 1:
+        fail(f"the view has {len(cells)} cells, not one")
+    level = cells[0].group(2)
+    library = re.search(r"^library \((\w+)\)", text, re.M)
+    if not library or not library.group(1).endswith("_" + corner):
+        fail(f"the view's library is not one of the corner {corner}")
+
+    # Read the units and the corner's conditions
+    leakage_unit = re.search(r"leakage_power_unit : ([0-9.]+)(pW|nW|uW|mW|W);", text)
+    capacitance_unit = re.search(r"capacitive_load_unit \(([0-9.]+), *(ff|pf|nf)\);", text, re.I)
+    voltage_unit = re.search(r'voltage_unit : "([0-9.]+)(mV|V)";', text)
+    voltage = re.search(r"nom_voltage : ([0-9.]+);", text)
+    temperature = re.search(r"nom_temperature : ([-0-9.]+);", text)
+    if not (leakage_unit and capacitance_unit and voltage_unit and voltage and temperature):
+        fail("the view lacks its power, capacitance or voltage unit, or its nominal conditions")
+    watts = float(leakage_unit.group(1)) * POWER_UNITS[leakage_unit.group(2)]
+    joules = (float(capacitance_unit.group(1)) * CAPACITANCE_UNITS[capacitance_unit.group(2).lower()]
+              * (float(voltage_unit.group(1)) * VOLTAGE_UNITS[voltage_unit.group(2)]) ** 2)
+    leakage = power["leakage_mw"] * 1e-3 / watts
+    energy = power["energy_fj"] * 1e-15 / joules
+
+    # Find the clock pin and where its groups begin
+    pins = list(re.finditer(r'\n( *)pin\("?clk"?\) \{', text))
+    if len(pins) != 1:
+        fail(f"the view has {len(pins)} pins clk, not one")
+    pin_end = group_end(text, pins[0].start())
+    body = text[pins[0].end():pin_end]
+    if not re.search(r"\bclock : true;", body):
+        fail("clk is not a clock pin")
+    indent = pins[0].group(1) + "  "
+    first_group = re.search(r"\n *\w+\([^)]*\) *\{", body)
+    at = pins[0].end() + (first_group.start() if first_group else len(body.rstrip()))
+
+    # Put the whole cycle's energy on the rising edge and none on the falling one. The timer
+    # averages the two and counts that average at both edges of each cycle, and a tool that adds
+    # each edge's own energy gets the same power.
+    group = (f"\n{indent}internal_power() {{\n"
+             f"{indent}  rise_power(scalar) {{\n{indent}    values(\"{energy:.1f}\");\n{indent}  }}\n"
+             f"{indent}  fall_power(scalar) {{\n{indent}    values(\"0\");\n{indent}  }}\n"
+             f"{indent}}}")
+    text = text[:at] + group + text[at:]
+
+    # Put the leakage with the cell's area
+    area = re.search(r"\n( *)area : [0-9.eE+-]+;", text[cells[0].end():])
+    if not area:
+        fail(f"{level} has no area")
+    at = cells[0].end() + area.end()
+    text = text[:at] + f"\n{area.group(1)}cell_leakage_power : {leakage:.0f};" + text[at:]
+
+    # Note the source above the cell, each figure on the line of its unit
+    gigahertz = 1e3 / power["period_ps"]
+    sentences = [
+        f"Power at {corner}, {float(voltage.group(1)):.2f} V, {float(temperature.group(1)):.0f} C, with the clock "
+        f"at {gigahertz:.2f} GHz ({power['period_ps']:.0f} ps).",
+        f"Activity: {power['activity']}.",
+        f"Figures: {power['run']}.",
+        f"Leakage {power['leakage_mw']:.4f} mW. Dynamic power, internal and switching, {power['dynamic_mw']:.4f} mW, "
+        f"as the energy of each cycle on the rising edge of clk.",
+    ]
+    margin = cells[0].group(1)
+    lines = [textwrap.fill(re.sub(r"(\d) (ps|ns|mW|GHz|V|C)\b", "\\1\0\\2", sentence), 100,
+                           initial_indent=margin + "   ", subsequent_indent=margin + "   ").replace("\0", " ")
+             for sentence in sentences]
+    comment = margin + "/*" + "\n".join(lines)[len(margin) + 2:] + " */"
+    text = text[:cells[0].start()] + "\n" + comment + text[cells[0].start():]
+    print(f"correct_view: {level} at {corner}, leakage {power['leakage_mw']:.4f} mW as {leakage:.0f}, "
+          f"dynamic {power['dynamic_mw']:.4f} mW as {energy:.1f} on the rising edge of clk")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", required=True, help="Liberty view as the router wrote it")
@@ -118,7 +244,11 @@ def main():
     parser.add_argument("--drives", help="delay that each input adds at a neighbour's buffer, from the timing session")
     parser.add_argument("--driver-lib", help="Liberty file of that buffer at the same corner")
     parser.add_argument("--driver", help="that buffer's cell")
+    parser.add_argument("--power", help="table of each level's power at each corner, from unit_power.py")
+    parser.add_argument("--corner", help="the view's corner, a row of that table")
     args = parser.parse_args()
+    if args.power and not args.corner:
+        fail("--power needs --corner")
 
     # Read the drive delays, and the load that gives each of them on a lumped pin
     effective = {}
@@ -241,8 +371,16 @@ def main():
     if missing:
         fail(f"{len(missing)} measured inputs are not in the view, such as {missing[0]}")
 
+    # Add the level's power at this corner
+    text = "".join(pieces)
+    if args.power:
+        cell = re.search(r'\n *cell \("?(\w+)"?\) \{', text)
+        if not cell:
+            fail(f"no cell in {args.view}")
+        text = add_power(text, read_power(args.power, cell.group(1), args.corner), args.corner)
+
     with open(args.out, "w") as out:
-        out.write("".join(pieces))
+        out.write(text)
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
 
