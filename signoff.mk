@@ -11,7 +11,7 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: signoff signoff-tile signoff-unit targets
 .PHONY: flat-timing flat-timing-fails boundary-slack boundary-slack-fails
 .PHONY: slvt-share slvt-share-fails clock-tree clock-tree-fails ir-drop ir-drop-fails
-.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails view-power-table
+.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails view-power view-power-fails view-power-table
 
 # Rebuild both levels, sign them off, then run every check of the project's own.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
@@ -38,7 +38,7 @@ targets:
 	@failed=""; \
 	for step in flat-timing flat-timing-fails boundary-slack boundary-slack-fails unit-views-slack unit-views-slack-fails \
 	  wire-guard-fails slvt-share slvt-share-fails \
-	  clock-tree clock-tree-fails ir-drop ir-drop-fails; do \
+	  clock-tree clock-tree-fails ir-drop ir-drop-fails view-power view-power-fails; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets: FAIL in$$failed"; exit 1; fi; \
@@ -171,6 +171,42 @@ ir-drop-fails:
 	  --report msu $(TARGETS_DIR)/doctored/msu_report.json
 	! python3 scripts/check_ir_drop.py $(IR_REPORTS) --most 0.1
 	@echo "ir-drop-fails: the check failed on the doctored report and the tighter limit, as it must"
+
+# Power of both levels from their sign-off runs, the unit as sixteen tiles and the top
+POWER_RUNS = $(foreach level,msu_tile msu,$(TARGET_SIGNOFF)/$(level)/report.json $(TARGET_SIGNOFF)/$(level)/activity/activity.tcl \
+  $(foreach corner,SS TT FF,$(TARGET_SIGNOFF)/$(level)/parasitics/$(corner).spef))
+$(TARGETS_DIR)/unit_power/summary.tsv: $(TILE_FINAL) $(UNIT_FINAL) $(POWER_RUNS) scripts/unit_power.py \
+  $(foreach corner,SS TT FF,$(TARGET_VIEWS)/msu_tile_$(corner).lib)
+	@mkdir -p $(@D)
+	python3 scripts/unit_power.py --signoff $(TARGET_SIGNOFF) --views $(TARGET_VIEWS) --out $(@D) > $(@D).log 2>&1 \
+	  || { tail -5 $(@D).log; exit 1; }
+	@grep "^unit_power: .* apart$$" $(@D).log
+
+# One unit on a chip at one corner, on the unit's view alone
+$(TARGETS_DIR)/view_power_%/power.tsv: build/msu/msu_%.lib scripts/view_power.tcl tests/cases/views/one_unit.v
+	@mkdir -p $(@D)
+	CORNER=$* UNIT_LIB=$< OUT=$@ $(TARGET_STA) scripts/view_power.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@grep "^view_power: .* dynamic" $(@D).log
+
+# The unit's power on its views against the power script, at every corner
+VIEW_POWER_SESSIONS = $(foreach corner,SS TT FF,$(TARGETS_DIR)/view_power_$(corner)/power.tsv)
+view-power: $(VIEW_POWER_SESSIONS) $(TARGETS_DIR)/unit_power/summary.tsv
+	python3 scripts/check_view_power.py --summary $(TARGETS_DIR)/unit_power/summary.tsv $(addprefix --session ,$(VIEW_POWER_SESSIONS))
+
+# The check must fail on a copy of the TT view whose clock pin has lost its internal power
+view-power-fails: build/msu/msu_TT.lib $(TARGETS_DIR)/unit_power/summary.tsv scripts/view_power.tcl scripts/check_view_power.py
+	rm -rf $(TARGETS_DIR)/doctored/view_power_TT && mkdir -p $(TARGETS_DIR)/doctored/view_power_TT
+	awk '/^ *internal_power *\( *\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next } 1' \
+	  build/msu/msu_TT.lib > $(TARGETS_DIR)/doctored/msu_TT.lib
+	grep -q internal_power build/msu/msu_TT.lib
+	! grep -q internal_power $(TARGETS_DIR)/doctored/msu_TT.lib
+	CORNER=TT UNIT_LIB=$(TARGETS_DIR)/doctored/msu_TT.lib OUT=$(TARGETS_DIR)/doctored/view_power_TT/power.tsv \
+	  $(TARGET_STA) scripts/view_power.tcl > $(TARGETS_DIR)/doctored/view_power_TT.log 2>&1 \
+	  || { tail -5 $(TARGETS_DIR)/doctored/view_power_TT.log; exit 1; }
+	! python3 scripts/check_view_power.py --summary $(TARGETS_DIR)/unit_power/summary.tsv \
+	  --session $(TARGETS_DIR)/doctored/view_power_TT/power.tsv > $(TARGETS_DIR)/doctored/view_power_TT/check.log
+	grep "^check_view_power: FAIL TT dynamic" $(TARGETS_DIR)/doctored/view_power_TT/check.log
+	@echo "view-power-fails: the check failed on the view without its clock pin's internal power, as it must"
 
 # Write the views' power table from the sign-off runs of both levels. The runs do not record the
 # commit of the layouts that they judged, so name them, as in
