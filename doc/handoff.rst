@@ -26,7 +26,7 @@ with ``msu_tile`` in place of ``msu``.
      - the abstract, with every routing layer that the block uses closed off;
        the unit's VDD and VSS pins are on M9
    * - ``msu_SS.lib``, ``msu_TT.lib``, ``msu_FF.lib``
-     - the timing view at each corner, one cell named ``msu``
+     - the timing and power view at each corner, one cell named ``msu``
    * - ``msu.v``
      - the final netlist without fill and tap cells, for timing and equivalence
    * - ``msu.physical.v``
@@ -41,6 +41,17 @@ with ``msu_tile`` in place of ``msu``.
 The physical netlist is written from the final DEF and compared with it, so
 every master has as many instances in the file as in the layout. It holds the
 instances of ``msu.v`` under the same names, plus the fill and tap cells.
+
+Each Liberty view also carries the power of its level at its corner and at
+the activity of the sign-off bench's workload run. The leakage is the cell's
+``cell_leakage_power``. The dynamic power, internal and switching, is an
+``internal_power`` group on ``clk`` that gives the energy of one 900 ps cycle
+on the rising edge and none on the falling edge, so a power analysis with
+``clk`` at 1.11 GHz reports it as internal power. A comment above the cell
+names the workload, the sign-off runs, the corner's voltage and temperature
+and the clock. The unit's figures are those of sixteen tiles and the top. The
+integration guide (Power per unit) gives them, and they are written from
+``flow/view_power.tsv``.
 
 Two more folders hold files that you don't need. ``build/handoff/work/``
 holds the logs and the reference pins that the constraints were written

@@ -376,15 +376,15 @@ Sign-off measures power at TT only, with the activity of the bench's workload
 run (back-to-back squarings without checkpoints at 1.11 GHz, over 36,770 ns)
 simulated on each level's final netlist. The tile's activity is that of
 tile 15 in the same run, and each of the sixteen tiles counts with it.
-``python3 scripts/unit_power.py --views build/handoff/msu_tile`` repeats that
-analysis in OpenSTA at SS, TT and FF, with the final netlists, the extracted
-parasitics and the activity files of the sign-off runs of 2026-12-26 00:41
-UTC, on the same layouts as the release, and the tiles as their hand-off
-views in the unit's session. It writes
-``build/integration/power/summary.tsv``. At TT it gives the sign-off figures of
-both levels to within 0.01%. The table is from its run of 01:42.
+``python3 scripts/unit_power.py`` repeats that analysis in OpenSTA at SS, TT
+and FF, with the final netlists, the extracted parasitics and the activity
+files of the sign-off runs of 2026-12-26 00:41 UTC, on the layouts of the
+release (the tile's of commit ``54ea56b``, the unit's of commit ``5c4ee2c``).
+The unit's session reads the tile views with their power taken out, so that
+the top is counted alone. At TT the script gives the sign-off figures of the
+tile and the top to within 0.03%.
 
-.. list-table:: Power at the workload's activity (mW)
+.. list-table:: Power at the workload's activity, 1.11 GHz (mW)
    :header-rows: 1
 
    * - corner
@@ -393,28 +393,59 @@ both levels to within 0.01%. The table is from its run of 01:42.
      - unit, dynamic
      - unit, leakage
      - unit, total
+     - unit, energy per cycle
    * - SS, 0.63 V, 100 C
      - 3.034 / 0.484
      - 1.582 / 0.295
      - 50.12
      - 8.04
      - 58.16
+     - 45.11 pJ
    * - TT, 0.70 V, 25 C
      - 3.514 / 0.070
-     - 1.861 / 0.038
+     - 1.860 / 0.038
      - 58.08
      - 1.16
      - 59.24
+     - 52.27 pJ
    * - FF, 0.77 V, 0 C
      - 4.677 / 0.043
-     - 2.484 / 0.022
+     - 2.483 / 0.022
      - 77.32
      - 0.71
      - 78.03
+     - 69.59 pJ
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out. The unit's views carry no power data, so a power analysis of your
-chip on the views counts each unit as nothing. Add these figures instead.
+The unit is sixteen tiles and the top. Dynamic power is internal and
+switching power together, and the energy per cycle is the unit's dynamic
+power times the 900 ps period. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+Each view of the unit carries these figures for its corner. The unit's
+leakage is its ``cell_leakage_power``, and its dynamic power is an
+``internal_power`` group on ``clk``, whose rising edge carries the energy of a
+whole cycle and whose falling edge carries none. A comment above the cell
+names the workload, the sign-off runs, the corner and the 1.11 GHz clock. A
+power analysis of your chip on the views that clocks ``clk`` at 900 ps then
+reports each unit as a macro with the table's dynamic power as internal power
+and the table's leakage. In OpenSTA, one unit on its TT view gives 58.082 mW
+and 1.156 mW, and ``make view-power`` checks all three corners in this way
+against a fresh run of the script. The tile's views carry the tile's figures
+in the same way, so a power analysis of the unit's netlist on the tile views
+gives sixteen tiles and the top. The power check of sign-off reads the tile
+views of the unit in this way, and counts each tile at 3.584 mW at TT.
+
+The dynamic power scales with the clock you give ``clk``, because the energy
+is counted once per cycle. It assumes the workload in every cycle, so an idle
+unit with a running clock draws less than the views say, and a unit whose
+clock you stop is left with its leakage. Your own wires to the unit's pins
+are not in the figures, and your analysis counts them from your drivers.
+
+The figures are in ``flow/view_power.tsv``, which the views are written from.
+After new sign-off runs of both levels, ``make view-power-table`` writes it
+again, with the commits of the layouts that the runs judged given as
+``LAYOUT_COMMITS``, and ``make view-power`` fails on views that are more than
+5% away from those runs.
 
 Clocks and resets
 -----------------
