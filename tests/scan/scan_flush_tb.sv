@@ -5,7 +5,11 @@ module scan_flush_tb;
 
   localparam int CHAINS = 8;
   localparam int LONGEST = 6000;
+`ifdef SHIFT_CYCLES
+  localparam int CYCLES = `SHIFT_CYCLES;
+`else
   localparam int CYCLES = LONGEST + 200;
+`endif
 
   logic               clk = 1'b0;
   logic [CHAINS-1:0]  scan_in;
