@@ -45,3 +45,20 @@ scan-flush-fails: scan-cells $(SCAN_TILE_NETLIST)
 	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' $(SCAN_TILE_NETLIST) > build/scan/broken_tile.v
 	! $(SCAN_SIM) -DSCAN_TILE $(SCAN_CELLS)/*.v build/scan/broken_tile.v tests/scan/scan_flush_tb.sv
 	@echo "scan-flush-fails: the flush failed on the broken chain, as it must"
+
+# Activity of a shift through every chain of the finished netlists, for the unit's shift power.
+# The first 5,000 cycles fill every chain with the random pattern, and the activity covers the
+# 5,000 after them, more than the longest chain.
+SHIFT_ACTIVITY = build/integration/shift_power/shift.saif
+SHIFT_FILL_CYCLES = 5000
+SHIFT_WINDOW_CYCLES = 5000
+SHIFT_PERIOD_PS = 5000
+
+$(SHIFT_ACTIVITY): $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) tests/scan/scan_flush_tb.sv | scan-cells
+	@mkdir -p $(@D)
+	$(SCAN_SIM) -DSHIFT_CYCLES=$$(( $(SHIFT_FILL_CYCLES) + $(SHIFT_WINDOW_CYCLES) )) \
+	  --activity $@.part --activity-scope scan_flush_tb.dut --activity-from $$(( $(SHIFT_FILL_CYCLES) * $(SHIFT_PERIOD_PS) )) \
+	  $(SCAN_CELLS)/*.v $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) tests/scan/scan_flush_tb.sv > $(@D)/shift_sim.log 2>&1 \
+	  || { tail -5 $(@D)/shift_sim.log; exit 1; }
+	@grep "^scan_flush:" $(@D)/shift_sim.log
+	mv $@.part $@
