@@ -11,7 +11,7 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: signoff signoff-tile signoff-unit targets
 .PHONY: flat-timing flat-timing-fails boundary-slack boundary-slack-fails
 .PHONY: slvt-share slvt-share-fails clock-tree clock-tree-fails ir-drop ir-drop-fails
-.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails
+.PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails shift-power shift-power-fails
 
 # Rebuild both levels, sign them off, then run every check of the project's own.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
@@ -33,12 +33,13 @@ signoff-tile:
 signoff-unit:
 	signoff run signoff/msu.toml -j $(SIGNOFF_JOBS)
 
-# The five targets and their failing cases, on the last sign-off run of each level
+# The five targets and their failing cases, on the last sign-off run of each level, and the unit's
+# power in scan shift on the finished netlists
 targets:
 	@failed=""; \
 	for step in flat-timing flat-timing-fails boundary-slack boundary-slack-fails unit-views-slack unit-views-slack-fails \
 	  wire-guard-fails slvt-share slvt-share-fails \
-	  clock-tree clock-tree-fails ir-drop ir-drop-fails; do \
+	  clock-tree clock-tree-fails ir-drop ir-drop-fails shift-power shift-power-fails; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets: FAIL in$$failed"; exit 1; fi; \
@@ -171,3 +172,34 @@ ir-drop-fails:
 	  --report msu $(TARGETS_DIR)/doctored/msu_report.json
 	! python3 scripts/check_ir_drop.py $(IR_REPORTS) --most 0.1
 	@echo "ir-drop-fails: the check failed on the doctored report and the tighter limit, as it must"
+
+# Unit power in scan shift, flat at each corner, with the activity of a simulated shift through
+# every chain of the same netlists
+SHIFT_POWER_DIR = build/integration/shift_power
+SHIFT_POWER_CORNERS = SS TT FF
+SHIFT_SESSION = TILE_NETLIST=$(SCAN_TILE_NETLIST) UNIT_NETLIST=$(SCAN_UNIT_NETLIST) \
+  TILE_SPEF=build/msu_tile/final.spef UNIT_SPEF=build/msu/final.spef SCOPE=scan_flush_tb/dut LEAST_CYCLES=4996
+
+$(SHIFT_POWER_DIR)/%/summary.tsv: $(SHIFT_ACTIVITY) $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) build/msu_tile/final.spef \
+  build/msu/final.spef scripts/shift_power.tcl constraints/msu_shift.sdc constraints/msu.sdc
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) ACTIVITY=$(SHIFT_ACTIVITY) $(SHIFT_SESSION) \
+	  $(TARGET_STA) scripts/shift_power.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@grep "^shift_power:" $(@D).log
+
+shift-power: $(foreach corner,$(SHIFT_POWER_CORNERS),$(SHIFT_POWER_DIR)/$(corner)/summary.tsv)
+	python3 scripts/check_shift_power.py $(foreach corner,$(SHIFT_POWER_CORNERS),--session $(SHIFT_POWER_DIR)/$(corner)) \
+	  --out $(SHIFT_POWER_DIR)/summary.tsv
+
+# The session must stop on an activity file that holds the unit's ports and no scan flop, and the
+# summary must fail on a corner whose session lost its dynamic figure
+shift-power-fails: $(foreach corner,$(SHIFT_POWER_CORNERS),$(SHIFT_POWER_DIR)/$(corner)/summary.tsv)
+	rm -rf $(SHIFT_POWER_DIR)/broken && mkdir -p $(SHIFT_POWER_DIR)/broken/TT
+	! CORNER=TT OUT=$(SHIFT_POWER_DIR)/broken/ports_only ACTIVITY=tests/cases/shift_power/ports_only.saif $(SHIFT_SESSION) \
+	  $(TARGET_STA) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/broken/ports_only.log 2>&1
+	grep "^shift_power: FAIL .* scan flop pins" $(SHIFT_POWER_DIR)/broken/ports_only.log
+	grep -v "^internal_mw" $(SHIFT_POWER_DIR)/TT/summary.tsv > $(SHIFT_POWER_DIR)/broken/TT/summary.tsv
+	cp $(SHIFT_POWER_DIR)/TT/power.json $(SHIFT_POWER_DIR)/broken/TT/
+	! python3 scripts/check_shift_power.py --session $(SHIFT_POWER_DIR)/SS --session $(SHIFT_POWER_DIR)/broken/TT \
+	  --session $(SHIFT_POWER_DIR)/FF --out $(SHIFT_POWER_DIR)/broken/summary.tsv
+	@echo "shift-power-fails: the session and the summary failed on the broken inputs, as they must"
