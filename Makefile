@@ -17,13 +17,6 @@ TILE_VIEWS = build/msu_tile/msu_tile.lef build/msu_tile/msu_tile_SS.lib \
   build/msu_tile/msu_tile_TT.lib build/msu_tile/msu_tile_FF.lib
 UNIT_VIEWS = build/msu/msu.lef build/msu/msu_SS.lib build/msu/msu_TT.lib build/msu/msu_FF.lib
 
-# The unit's layout reads the tile views for their timing alone. It follows the files that set that
-# timing and only waits for the views, so that new power figures in them leave the layout as it is.
-# A change to the timing corrections in scripts/correct_view.py needs build/msu/1_floorplan.odb
-# removed by hand.
-TILE_TIMING = build/msu_tile/msu_tile.lef $(foreach corner,SS TT FF,build/msu_tile/msu_tile_$(corner).raw.lib \
-  build/msu_tile/port_checks_$(corner).tsv)
-
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_checks_$(corner).tsv build/msu/port_checks_$(corner).tsv)
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_drives_$(corner).tsv build/msu/port_drives_$(corner).tsv)
 
@@ -108,7 +101,7 @@ build/$(1)/$(1).gds: build/$(1)/12_finish.def flow/gds.py $(5)
 endef
 
 $(eval $(call level_stages,msu_tile,tile,$(TILE_NETLIST),,,))
-$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_TIMING) | $(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
+$(eval $(call level_stages,msu,unit,$(UNIT_NETLIST),$(TILE_VIEWS),build/msu_tile/msu_tile.gds,build/msu_tile/msu_tile.lef))
 
 # Final parasitics of each level, with the open extractor and rules that sign-off uses
 build/msu_tile/final.spef: build/msu_tile/12_finish.def flow/extract.tcl

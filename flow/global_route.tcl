@@ -17,6 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
+join_fences
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -10,9 +10,11 @@ estimate_parasitics -placement
 
 # Repair slew, load and fanout, then setup
 repair_design
+join_fences
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+join_fences
 detailed_placement
 
 # Stitch the chains again by the final places, since repair isolated scan inputs behind buffers
@@ -33,9 +35,11 @@ if {$respread_port_buffers} {
   global_placement -incremental -density $place_density
   return_port_buffers
 }
+join_fences
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence {size vt_swap}
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -66,3 +66,42 @@ proc um {dbu} {
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+# Put each new cell that stands in or beside a fence into the fence's group. The legalizer keeps
+# cells of no group out of every fence, so port and repair buffers of the unit's control region
+# otherwise ended up in the channels between tiles, up to 80 um from their ports.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set reach [dbu 0.27]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  if {[llength $fences] == 0} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
+        || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence group left bottom right top
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined new cells joined the fence they stand in"
+}

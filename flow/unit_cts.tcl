@@ -142,6 +142,7 @@ foreach delay $delays {
 }
 
 # Legalize the new buffers and measure again
+join_fences
 detailed_placement
 check_placement -verbose
 
