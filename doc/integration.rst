@@ -803,7 +803,9 @@ What the models leave out
   wires are the same at SS, TT and FF and only the cells change.
 - The shift and capture modes. The views were written in the functional mode,
   and their arcs serve the other modes with your periods.
-- Power. The views have no internal power or leakage, as noted under Power.
+- Power outside the workload. The views carry the unit's leakage and its
+  dynamic power in the functional mode at 1.11 GHz, as given under Power per
+  unit, without glitches, and nothing for shift or capture.
 
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~

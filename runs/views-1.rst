@@ -142,6 +142,11 @@ hand-off read the views of attempt 3, and the unit's slack on them is the
 same as on those of attempt 2 (setup +26.85 ps, hold +9.34 ps, run of
 2026-12-26 with ``--only slack,electrical``).
 
+``runs/views-2.rst`` traces that sensitivity to tie cells of tile 0 that
+placement had put 25 um from their pins, and to a repair step that then
+moved the unit's clock trunk. With those fixed, the unit's flow reads the
+final views.
+
 The unit's views
 ----------------
 
