@@ -50,6 +50,9 @@ empty = sorted({layout.cell(index).name for index in top.called_cells() if layou
 if empty:
     fail("cells without a layout: " + " ".join(empty))
 
-layout.write(os.environ["GDS"])
+# Write no time stamps, so that a rebuild of the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], save_options)
 print(f"gds: wrote {os.environ['GDS']}, {len(list(top.each_inst()))} instances of "
       f"{len(top.called_cells())} cells")
