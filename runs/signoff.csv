@@ -1,19 +1,19 @@
 name,figure,value
 msu,bench_bits_per_pass,22
 msu,bench_cycles_per_squaring,100
-msu,cell_area_um2,1456.73
+msu,cell_area_um2,1365.23
 msu,core_area_um2,60356.7
 msu,die_area_um2,60423.6
 msu,excepted_endpoints,0
 msu,exceptions,2
-msu,hold_slack_ns,0.009338
+msu,hold_slack_ns,0.008729
 msu,period_ns,0.9
-msu,power_mw,59.4445
-msu,setup_slack_ns,0.02685
+msu,power_mw,59.0426
+msu,setup_slack_ns,0.027446
 msu,squaring_cycles_over_bound,0
 msu,synth_cells,5441
 msu,timed_endpoints,22621
-msu,wire_length_um,88601.4
+msu,wire_length_um,76442.8
 msu_tile,bench_bits_per_pass,22
 msu_tile,bench_cycles_per_squaring,100
 msu_tile,cell_area_um2,2384.75
