@@ -1,9 +1,16 @@
 # Flow setup
 
 set design $::env(DESIGN)
-set build build/$design
 set platform $::env(FLOW_HOME)/platforms/asap7
-source flow/$design.tcl
+
+# Take the settings and build folder of a test design where it names its own
+if {[info exists ::env(SETTINGS)]} {
+  set build $::env(BUILD)
+  source $::env(SETTINGS)
+} else {
+  set build build/$design
+  source flow/$design.tcl
+}
 
 set_thread_count 8
 suppress_message STA 1212
