@@ -10,6 +10,7 @@ include tools/simulation.mk
 include test.mk
 include signoff.mk
 include handoff.mk
+include integration.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
