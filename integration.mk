@@ -15,10 +15,10 @@ TRIAL_SETTINGS = tests/integration/settings.tcl
 TRIAL_FLOW = flow/setup.tcl $(TRIAL_SETTINGS) tests/integration/msu_trial.sdc $(TRIAL_VIEWS)
 TRIAL_ENV = DESIGN=msu_trial SETTINGS=$(TRIAL_SETTINGS) BUILD=$(TRIAL) HANDOFF=$(TRIAL_HANDOFF)
 
-.PHONY: trial trial-layout
+.PHONY: trial trial-layout trial-ports trial-ports-fails
 
-trial: trial-layout
-	@echo "trial: layout done"
+trial: trial-layout trial-ports trial-ports-fails
+	@echo "trial: layout and port timing passed, and the check failed on its broken inputs"
 
 trial-layout: $(TRIAL)/12_finish.def
 
@@ -60,3 +60,49 @@ $(TRIAL)/11_route.odb: $(TRIAL)/10_global_route.odb flow/route.tcl flow/corners.
 $(TRIAL)/12_finish.odb $(TRIAL)/12_finish.def $(TRIAL)/12_finish.v $(TRIAL)/12_finish.spef &: \
   $(TRIAL)/11_route.odb flow/finish.tcl flow/corners.tcl $(TRIAL_FLOW)
 	$(call trial_stage,12_finish,flow/finish.tcl)
+
+# Timing at each unit port, by the router on its routed database and by OpenSTA on the netlist,
+# both with the parasitics that the routed database wrote
+TRIAL_TIMING = tests/integration/port_timing.tcl tests/integration/clock_report.tcl tests/integration/msu_trial.sdc \
+  $(TRIAL)/12_finish.spef $(TRIAL_VIEWS)
+TRIAL_TIMING_ENV = HANDOFF=$(TRIAL_HANDOFF) UNITS=$(TRIAL_UNITS) SPEF=$(TRIAL)/12_finish.spef
+
+$(TRIAL)/timing/router_%/summary.tsv: $(TRIAL)/12_finish.odb $(TRIAL_TIMING)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) DB=$(TRIAL)/12_finish.odb $(TRIAL_TIMING_ENV) $(PNR) -threads 4 tests/integration/port_timing.tcl \
+	  > $(@D).log 2>&1 || { grep "^port_timing:" $(@D).log; tail -3 $(@D).log; exit 1; }
+	@grep "^port_timing:\|^clock at\|behind the unit" $(@D).log
+
+$(TRIAL)/timing/sta_%/summary.tsv: $(TRIAL)/12_finish.v $(TRIAL_TIMING)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) NETLIST=$(TRIAL)/12_finish.v $(TRIAL_TIMING_ENV) sta -no_init -threads 4 -exit tests/integration/port_timing.tcl \
+	  > $(@D).log 2>&1 || { grep "^port_timing:" $(@D).log; tail -3 $(@D).log; exit 1; }
+	@grep "^port_timing:\|^clock at\|behind the unit" $(@D).log
+
+TRIAL_CORNERS = SS FF
+TRIAL_SESSIONS = $(foreach corner,$(TRIAL_CORNERS),$(TRIAL)/timing/router_$(corner)/summary.tsv $(TRIAL)/timing/sta_$(corner)/summary.tsv)
+trial_compare = $(foreach corner,$(TRIAL_CORNERS),--compare $(1)/router_$(corner) $(2)/sta_$(corner))
+TRIAL_CHECK_PORTS = python3 tests/integration/check_ports.py --units $(TRIAL_UNITS) --pins $(TRIAL_UNIT_PINS)
+
+# Setup and hold met at every unit port at SS and FF, the two timers within 2 ps of each other
+trial-ports: $(TRIAL_SESSIONS) tests/integration/check_ports.py scripts/targets.py
+	$(TRIAL_CHECK_PORTS) $(call trial_compare,$(TRIAL)/timing,$(TRIAL)/timing)
+
+# The check must fail on a port moved by 2.5 ps in one timer, and on a port short of hold in both
+trial-ports-fails: $(TRIAL_SESSIONS) tests/integration/check_ports.py scripts/targets.py
+	rm -rf $(TRIAL)/broken && mkdir -p $(TRIAL)/broken/moved $(TRIAL)/broken/short
+	for corner in $(TRIAL_CORNERS); do \
+	  cp -r $(TRIAL)/timing/router_$$corner $(TRIAL)/timing/sta_$$corner $(TRIAL)/broken/moved/ && \
+	  cp -r $(TRIAL)/timing/router_$$corner $(TRIAL)/timing/sta_$$corner $(TRIAL)/broken/short/ || exit 1; \
+	done
+	awk -F'\t' -v OFS='\t' '$$1 == "u_unit_05/s_axi_wdata[3]" { $$3 += 2.5 } 1' $(TRIAL)/timing/sta_SS/ports.tsv \
+	  > $(TRIAL)/broken/moved/sta_SS/ports.tsv
+	for session in router sta; do \
+	  awk -F'\t' -v OFS='\t' '$$1 == "u_unit_17/s_axi_rdata[3]" { $$4 = -1.5 } 1' $(TRIAL)/timing/$${session}_FF/ports.tsv \
+	    > $(TRIAL)/broken/short/$${session}_FF/ports.tsv || exit 1; \
+	done
+	! $(TRIAL_CHECK_PORTS) $(call trial_compare,$(TRIAL)/broken/moved,$(TRIAL)/broken/moved) > $(TRIAL)/broken/moved.log
+	grep "^check_ports: FAIL setup at SS: router less OpenSTA -2.5" $(TRIAL)/broken/moved.log
+	! $(TRIAL_CHECK_PORTS) $(call trial_compare,$(TRIAL)/broken/short,$(TRIAL)/broken/short) > $(TRIAL)/broken/short.log
+	grep "^check_ports: FAIL hold at FF: worst unit port slack -1.5 ps at u_unit_17/s_axi_rdata\[3\]" $(TRIAL)/broken/short.log
+	@echo "trial-ports-fails: the check failed on the moved port and on the port short of hold, as it must"
