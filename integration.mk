@@ -15,10 +15,10 @@ TRIAL_SETTINGS = tests/integration/settings.tcl
 TRIAL_FLOW = flow/setup.tcl $(TRIAL_SETTINGS) tests/integration/msu_trial.sdc $(TRIAL_VIEWS)
 TRIAL_ENV = DESIGN=msu_trial SETTINGS=$(TRIAL_SETTINGS) BUILD=$(TRIAL) HANDOFF=$(TRIAL_HANDOFF)
 
-.PHONY: trial trial-layout trial-ports trial-ports-fails
+.PHONY: trial trial-layout trial-ports trial-ports-fails trial-seam trial-seam-fails
 
-trial: trial-layout trial-ports trial-ports-fails
-	@echo "trial: layout and port timing passed, and the check failed on its broken inputs"
+trial: trial-layout trial-ports trial-ports-fails trial-seam trial-seam-fails
+	@echo "trial: layout, port timing and seam DRC passed, and both checks failed on their broken inputs"
 
 trial-layout: $(TRIAL)/12_finish.def
 
@@ -106,3 +106,59 @@ trial-ports-fails: $(TRIAL_SESSIONS) tests/integration/check_ports.py scripts/ta
 	! $(TRIAL_CHECK_PORTS) $(call trial_compare,$(TRIAL)/broken/short,$(TRIAL)/broken/short) > $(TRIAL)/broken/short.log
 	grep "^check_ports: FAIL hold at FF: worst unit port slack -1.5 ps at u_unit_17/s_axi_rdata\[3\]" $(TRIAL)/broken/short.log
 	@echo "trial-ports-fails: the check failed on the moved port and on the port short of hold, as it must"
+
+# DRC of the kit's deck at the seam of two abutted units, over their full height in pieces, with each
+# unit alone beside the seam to tell its own markers apart. The deck runs on one thread a window,
+# several windows at a time: the run-time copy differs from the kit's in that line alone.
+TRIAL_SEAM = $(TRIAL)/seam
+TRIAL_PITCH = $(shell awk '$$1 == "set" && $$2 == "unit_pitch" { print $$3 }' $(TRIAL_SETTINGS))
+TRIAL_SEAM_SIDE = 10.25
+TRIAL_SINGLE_SIDE = 4.0
+TRIAL_PIECES = 8
+TRIAL_OVERLAP = 1.0
+TRIAL_DRC_JOBS ?= 4
+TRIAL_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+trial_pieces = $(foreach copies,pair west east,$(foreach piece,$(shell seq 0 $$(($(2) - 1))),$(1)/$(copies)_$(piece).lyrdb))
+
+$(TRIAL)/drc.lydrc: $(TRIAL_DECK)
+	@mkdir -p $(@D)
+	sed 's/^threads([0-9]*)/threads(1)/' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
+
+# Window of one piece: $(TRIAL_SEAM)/COPIES_PIECE.gds; the folder's name.env holds the pitch and pieces
+define seam_windows
+$(1)/%.gds: $(TRIAL_HANDOFF)/msu.gds tests/integration/seam_window.py
+	@mkdir -p $$(@D)
+	copies=$$$$(echo $$* | cut -d_ -f1); piece=$$$$(echo $$* | cut -d_ -f2); \
+	side=$$$$([ $$$$copies = pair ] && echo $(TRIAL_SEAM_SIDE) || echo $(TRIAL_SINGLE_SIDE)); \
+	PITCH=$(2) SIDE=$$$$side PIECE=$$$$piece PIECES=$(3) OVERLAP=$(TRIAL_OVERLAP) COPIES=$$$$copies GDS=$$< OUT=$$@ \
+	  klayout -zz -r tests/integration/seam_window.py > $(1)/$$*.window.log 2>&1 || { tail -3 $(1)/$$*.window.log; exit 1; }
+
+$(1)/%.lyrdb: $(1)/%.gds $(TRIAL)/drc.lydrc
+	@start=$$$$(date +%s); \
+	klayout -b -r $(TRIAL)/drc.lydrc -rd in_gds=$$(abspath $$<) -rd report_file=$$(abspath $$@).part > $(1)/$$*.log 2>&1 \
+	  || { tail -3 $(1)/$$*.log; exit 1; }; \
+	mv $$@.part $$@; echo "trial: DRC of $$* in $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(eval $(call seam_windows,$(TRIAL_SEAM),$(TRIAL_PITCH),$(TRIAL_PIECES)))
+
+TRIAL_CHECK_SEAM = python3 tests/integration/check_seam.py --side $(TRIAL_SEAM_SIDE) --single-side $(TRIAL_SINGLE_SIDE) \
+  --overlap $(TRIAL_OVERLAP)
+TRIAL_HEIGHT = $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(TRIAL_HANDOFF)/msu.lef)
+
+trial-seam: tests/integration/check_seam.py scripts/targets.py
+	$(MAKE) --no-print-directory -j $(TRIAL_DRC_JOBS) $(call trial_pieces,$(TRIAL_SEAM),$(TRIAL_PIECES))
+	$(TRIAL_CHECK_SEAM) --folder $(TRIAL_SEAM) --pitch $(TRIAL_PITCH) --height $(TRIAL_HEIGHT) --pieces $(TRIAL_PIECES)
+
+# The check must fail at a pitch 9 nm wider, which leaves a gap at the seam, in the bottom piece of
+# 24, the control region
+TRIAL_GAP_SEAM = $(TRIAL)/broken_seam
+TRIAL_GAP_PITCH = $(shell awk -v pitch=$(TRIAL_PITCH) 'BEGIN { printf "%.3f", pitch + 0.009 }')
+$(eval $(call seam_windows,$(TRIAL_GAP_SEAM),$(TRIAL_GAP_PITCH),24))
+
+trial-seam-fails: tests/integration/check_seam.py scripts/targets.py
+	$(MAKE) --no-print-directory -j $(TRIAL_DRC_JOBS) $(foreach copies,pair west east,$(TRIAL_GAP_SEAM)/$(copies)_0.lyrdb)
+	! $(TRIAL_CHECK_SEAM) --folder $(TRIAL_GAP_SEAM) --pitch $(TRIAL_GAP_PITCH) \
+	  --height $$(awk -v height=$(TRIAL_HEIGHT) 'BEGIN { print height / 24 }') --pieces 1 > $(TRIAL_GAP_SEAM)/check.log
+	grep "^check_seam: FAIL [1-9][0-9]* markers at the seam of two copies at a pitch of $(TRIAL_GAP_PITCH)" $(TRIAL_GAP_SEAM)/check.log
+	@echo "trial-seam-fails: the check failed on the seam with a 9 nm gap, as it must"
