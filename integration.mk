@@ -2,8 +2,6 @@
 
 TRIAL = build/integration
 TRIAL_UNITS = 24
-# Signal pins of the unit other than clk
-TRIAL_UNIT_PINS = 129
 
 # The hand-off is read as delivered. Its files are named by their absolute path, which no rule of
 # the levels matches, so the trial never starts a rebuild of the unit and stops where a file is
@@ -15,7 +13,7 @@ TRIAL_SETTINGS = tests/integration/settings.tcl
 TRIAL_FLOW = flow/setup.tcl $(TRIAL_SETTINGS) tests/integration/msu_trial.sdc $(TRIAL_VIEWS)
 TRIAL_ENV = DESIGN=msu_trial SETTINGS=$(TRIAL_SETTINGS) BUILD=$(TRIAL) HANDOFF=$(TRIAL_HANDOFF)
 
-.PHONY: trial trial-layout trial-ports trial-ports-fails trial-seam trial-seam-fails
+.PHONY: trial trial-layout trial-ports trial-ports-fails trial-seam trial-seam-fails trial-image
 
 trial: trial-layout trial-ports trial-ports-fails trial-seam trial-seam-fails
 	@echo "trial: layout, port timing and seam DRC passed, and both checks failed on their broken inputs"
@@ -82,6 +80,8 @@ $(TRIAL)/timing/sta_%/summary.tsv: $(TRIAL)/12_finish.v $(TRIAL_TIMING)
 TRIAL_CORNERS = SS FF
 TRIAL_SESSIONS = $(foreach corner,$(TRIAL_CORNERS),$(TRIAL)/timing/router_$(corner)/summary.tsv $(TRIAL)/timing/sta_$(corner)/summary.tsv)
 trial_compare = $(foreach corner,$(TRIAL_CORNERS),--compare $(1)/router_$(corner) $(2)/sta_$(corner))
+# Signal pins of the unit other than clk
+TRIAL_UNIT_PINS = 129
 TRIAL_CHECK_PORTS = python3 tests/integration/check_ports.py --units $(TRIAL_UNITS) --pins $(TRIAL_UNIT_PINS)
 
 # Setup and hold met at every unit port at SS and FF, the two timers within 2 ps of each other
@@ -162,3 +162,11 @@ trial-seam-fails: tests/integration/check_seam.py scripts/targets.py
 	  --height $$(awk -v height=$(TRIAL_HEIGHT) 'BEGIN { print height / 24 }') --pieces 1 > $(TRIAL_GAP_SEAM)/check.log
 	grep "^check_seam: FAIL [1-9][0-9]* markers at the seam of two copies at a pitch of $(TRIAL_GAP_PITCH)" $(TRIAL_GAP_SEAM)/check.log
 	@echo "trial-seam-fails: the check failed on the seam with a 9 nm gap, as it must"
+
+# Picture of the routed trial
+trial-image: doc/images/msu_trial.png
+
+doc/images/msu_trial.png: $(TRIAL)/12_finish.def flow/image.tcl
+	@mkdir -p doc/images
+	DEF=$< IMAGE=$@ WIDTH=1600 HIDDEN_LAYERS="" MACRO_LEFS=$(TRIAL_HANDOFF)/msu.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl

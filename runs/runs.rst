@@ -126,3 +126,12 @@ record of its own beside this table.
      - 0
      - 0
      - 60,424 die, 123.984 x 487.350
+   * - :doc:`integration-1`
+     - msu_trial, 24 units from their views
+     - fill, port timing, seam DRC
+     - +510.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 1,481,986 die, 2,978.208 x 497.610
