@@ -282,7 +282,16 @@ copies is 2,975.6 um wide. If you would rather keep the seams apart, use the
 1.296 um halo on each side, a pitch of 126.576 um. Either way, your signals
 reach each copy from below its south edge and, for ``scan_in``, from above
 its north edge, so rows of units need routing room there and none between
-neighbours. DRC was not run on two abutted copies.
+neighbours.
+
+The kit's DRC deck finds nothing at the seam of two R0 copies at 123.984 um
+that one copy alone lacks, over their full height and 10 um to either side
+(``runs/integration-1.rst``). A pitch 9 nm wider gives 904 markers in the
+bottom 20 um alone (``FIN.S.1``, ``WELL.S.2``, ``LIG.S.4-5`` and M8 spacing),
+so keep the pitch exact. In the trial, 30 rows (8.1 um) below the row of
+units and four rows above it gave room to route every unit pin with no
+overflow. Keep such a band at least four rows tall, because the tap step of
+the trial's router dropped bands of three rows or fewer beside a block.
 
 Power
 -----
@@ -492,10 +501,22 @@ constraints put on ``clk``, and with the 5% derates the views lie within
 ``clock_arrival_*_func_*_ns`` of the sign-off run of 2026-12-26 00:41 UTC,
 on the same layout.
 
-The unit's port budgets count from the mean arrival, so clock the fabric's
-registers that talk to a unit at about that time after the unit's ``clk``
-pin, 370 ps at SS, 275 ps at TT and 221 ps at FF. The views state a minimum
-period of 873.2 ps at SS on ``clk``.
+The unit's port budgets count from the mean arrival, 370 ps at SS, 275 ps at
+TT and 221 ps at FF. Clock the fabric's registers that talk to a unit at the
+views' earliest arrival instead, the ``min_clock_tree_path`` of ``clk``
+(320.6 ps at SS and 203.2 ps at FF at a 20 ps transition). The unit's
+AXI4-Lite outputs change only about 35 ps after its mean register arrival at
+FF, and with 5% derates on both trees a fabric clocked at the mean misses
+hold there. In the integration trial (``runs/integration-1.rst``), 82
+registers that capture ``s_axi_rdata`` and ``s_axi_rresp`` missed hold by up
+to 18.5 ps at FF before repair when their clock arrived at the mean. At the
+earliest arrival no unit port missed hold.
+
+Hang each copy's ``clk`` and the registers that talk to it on one tap of your
+tree, and delay the registers from that tap, so that the derates fall only on
+the unit's tree and your delay. In the trial, a line of buffers set at SS
+tracked the unit's tree at FF (309 ps at SS, 183 ps at FF). The views state
+a minimum period of 873.2 ps at SS on ``clk``.
 
 AXI clock enable
 ~~~~~~~~~~~~~~~~
@@ -509,6 +530,11 @@ input delay of at most 495 ps and at least 0 against ``core_clk``. The enable
 goes straight to the gate, whose latch closes at the rising core edge near
 the root of the unit's tree, so the 405 ps inside are shortened by the tree
 depth up to the mean arrival. Sign-off times this path in every mode.
+
+The integration trial drove ``axi_clk_en`` from a register beside the divider
+that enables its own AXI clock gate, both clocked through the unit's tap. The
+pin kept +510.8 ps of setup at SS, the least of any unit port, and +123.3 ps
+of hold at FF.
 
 Reset
 ~~~~~
@@ -588,13 +614,20 @@ can start from it:
 
 The file sets the clock ideal at the unit's ``clk`` pin and counts every
 port delay from there. On your chip the port delays come from your own
-registers, clocked by your tree at about the unit's mean register arrival. Read
-alone, the file shows what an unbalanced tree would do. In the ``make
+registers, clocked by your tree at about the unit's earliest register arrival
+(Core clock). Read alone, the file shows what an unbalanced tree would do. In the ``make
 targets`` run of 2026-12-26 01:13 UTC, on the same layouts as the release,
 it left the unit on its views at SS with
 setup slack of -118 ps at ``irq``, -47 ps at ``scan_out`` and -26 ps at the
 AXI outputs, and hold slack of -286 ps at the AXI inputs. Each of these moves
 by the fabric's clock arrival once your tree is built.
+
+Set the clock propagated on your chip even where it is ideal at ``clk``.
+With an ideal clock, OpenSTA takes the views' clock tree path off each check
+at the unit's pins (the "macro clock tree delay" of its reports, -315.8 ps
+for setup at SS). On a chip the unit's pins are not ports, so give the
+two-cycle exceptions of the AXI4-Lite ports with ``-through`` on the unit's
+pins, as ``tests/integration/msu_trial.sdc`` does.
 
 Test
 ----
@@ -810,9 +843,25 @@ What the models leave out
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~
 
-No chip has been built with these views. DRC was run on the unit alone in
-R0, not on abutted copies or in any other orientation. The IR drop assumes
-ideal supplies on the M9 pins, not your feed points. Power was measured for
-the workload in the functional mode only, without glitches, and not in shift
-or capture. The chip-level timing above is that of one unit with an ideal
-clock at ``clk``.
+An integration trial (``runs/integration-1.rst``) placed 24 copies in one row,
+abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty views
+alone, with registers of its own under each copy, and routed it to fill.
+Every unit port met setup and hold at SS and FF in the functional mode, and
+the router's timing and OpenSTA's agreed within 0.14 ps at every port. The
+kit's DRC deck found nothing at the seam of two copies that one copy alone
+lacks. These were not measured:
+
+- No supply grid reached the M9 pins, so the IR drop assumes ideal supplies
+  on the pins, not your feed points.
+- DRC covered the unit alone and one seam of two R0 copies, not a whole chip,
+  the 126.576 um pitch or any other orientation. LVS was not run at the chip
+  level.
+- The kit's deck (``asap7.lydrc``) marks the unit's own layout, mostly with
+  the rules that want each via exactly as wide as its metal (``V2.M3.AUX.2``
+  to ``V7.M8.AUX.2``) and with ``M1.S.2`` and ``LIG.S.4-5``. The unit passed
+  its sign-off DRC, and those markers were not judged.
+- Timing covered SS and FF in the functional mode, not TT, the shift and
+  capture modes or crosstalk.
+- Power in shift was measured with random scan data and no capture cycles,
+  and peak current was not analysed.
+- No scan chain was stitched across copies.
