@@ -148,10 +148,48 @@ Fix
      - +28.0
      - +7.4
 
-With the fix no run reported RSZ-9984, and the placement of the two runs
-still differs, as timing-driven placement must, by 0.3 ps of setup. The
-unit's release layout is run B of the last row. Repair still reports 70
+With the fix no run reported RSZ-9984, and the two runs still differ, as
+timing-driven placement must, by 0.3 ps of setup. Repair still reports 70
 tie outputs "left so" (RSZ-9918), which are the new tie cells under
 dont_touch. The chain-length step (6 or 7 buffers) remains a threshold, and
 it can move the top's registers by one buffer (about 23 ps) against the
 tiles' when the tile views change; the unit's timing closed either way.
+
+A second dependence: the control region's fence
+-----------------------------------------------
+
+Power groups in the tile views (leakage and the clock pin's energy, which
+change no timing arc) moved the unit's placement again, from iteration 220
+of the incremental placement on, and the routed unit came out at +2.2 ps
+instead of +28.0 ps in the flow's own timing. Its worst path ran from
+``axi_clk_en`` through seven wire buffers into the AXI clock gate, whose
+port buffer stood at y = 77.76 um, in the channel above tile 14, although
+its port and the gate are on the unit's south edge.
+
+The legalizer keeps every cell of no group out of the fences. The port
+buffers and the repair buffers of the control region join no group, so they
+were legalized into the channels between tiles: after placement all 106 port
+buffers stood in the channel above tile 15 (y = 45.63 um), and 1,434 top
+cells ended in channels. Where each landed turned on the placement.
+
+Before each legalization, every new cell that stands in or beside a fence
+now joins its group (commit ``3bb7a61``). The port buffers then stand at
+their ports, and 883 top cells remain in channels: the trunk, the scan
+enable buffers and repair buffers of the tile nets.
+
+.. list-table:: Routed unit with the fence fix, flow's own timing (ps)
+   :header-rows: 1
+
+   * - tile views
+     - setup SS
+     - hold FF
+   * - without power groups
+     - +27.8
+     - +7.7
+   * - with power groups (the final views)
+     - +28.3
+     - +8.9
+
+The unit's sign-off run of 06:38 UTC on that layout passed in full (setup
++27.4 ps, hold +8.7 ps), with the top's cell area down from 1,456.7 to
+1,365.2 um2 and its wire from 88,601 to 76,443 um against release 1.0.
