@@ -190,6 +190,6 @@ enable buffers and repair buffers of the tile nets.
      - +28.3
      - +8.9
 
-The unit's sign-off run of 06:38 UTC on that layout passed in full (setup
+The unit's sign-off run of 07:01 UTC on that layout passed in full (setup
 +27.4 ps, hold +8.7 ps), with the top's cell area down from 1,456.7 to
 1,365.2 um2 and its wire from 88,601 to 76,443 um against release 1.0.
