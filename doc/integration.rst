@@ -9,8 +9,9 @@ abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
 ``msu_FF.lib`` alone. The hand-off page lists the files and how they are
 rebuilt.
 
-The figures come from the release run of commit ``e30fcfb``, which ran
-``make signoff`` and ``make handoff`` from a clean checkout on 2026-12-26.
+The figures come from the release run of commit ``2e65ca5`` (release 1.1),
+which ran ``make signoff``, ``make handoff`` and ``make trial`` from a clean
+checkout on 2026-12-26 (``runs/release-2.rst``).
 The views, the abstract and the constraints are those that run wrote into
 ``build/handoff/``, and where a figure comes from another run, the text
 names it.
@@ -362,19 +363,18 @@ M6 pins and the unit over the whole length of each M9 pin.
      - 0.266%
      - 0.324%
    * - unit from its M9 pins to the tile pins, each tile at 3.584 mW, release run
-     - 0.648%
-     - 0.579%
+     - 0.647%
+     - 0.635%
    * - tile and unit together
-     - 0.914%
-     - 0.903%
+     - 0.913%
+     - 0.958%
    * - left to your chip
-     - 2.086% (14.6 mV)
-     - 2.097% (14.7 mV)
+     - 2.087% (14.6 mV)
+     - 2.042% (14.3 mV)
 
 The unit's worst point is the clock trunk buffer ``clk_half_7`` at
 (48.168, 224.1) um. The unit's analysis counts each tile's current from the
-tile's own run, so it needs that run first, as ``make signoff`` orders
-them. Because the unit is analysed with each
+power in the tile's views, which comes from the tile's own sign-off run. Because the unit is analysed with each
 M9 pin held at the supply along its whole length, any drop along the pins
 between your Pad straps falls in your share.
 
@@ -387,11 +387,11 @@ simulated on each level's final netlist. The tile's activity is that of
 tile 15 in the same run, and each of the sixteen tiles counts with it.
 ``python3 scripts/unit_power.py`` repeats that analysis in OpenSTA at SS, TT
 and FF, with the final netlists, the extracted parasitics and the activity
-files of the sign-off runs of 2026-12-26 00:41 UTC, on the layouts of the
-release (the tile's of commit ``54ea56b``, the unit's of commit ``5c4ee2c``).
-The unit's session reads the tile views with their power taken out, so that
-the top is counted alone. At TT the script gives the sign-off figures of the
-tile and the top to within 0.03%.
+files of the sign-off runs. The unit's session reads the tile views with
+their power taken out, so that the top is counted alone. In the release run
+it gave the sign-off figures of the tile and the top at TT exactly
+(``build/targets/unit_power/summary.tsv``), and the table below is from
+that run.
 
 .. list-table:: Power at the workload's activity, 1.11 GHz (mW)
    :header-rows: 1
@@ -405,25 +405,25 @@ tile and the top to within 0.03%.
      - unit, energy per cycle
    * - SS, 0.63 V, 100 C
      - 3.034 / 0.484
-     - 1.582 / 0.295
-     - 50.12
-     - 8.04
-     - 58.16
-     - 45.11 pJ
+     - 1.423 / 0.248
+     - 49.96
+     - 8.00
+     - 57.96
+     - 44.97 pJ
    * - TT, 0.70 V, 25 C
      - 3.514 / 0.070
-     - 1.860 / 0.038
-     - 58.08
-     - 1.16
-     - 59.24
-     - 52.27 pJ
+     - 1.672 / 0.032
+     - 57.89
+     - 1.15
+     - 59.04
+     - 52.10 pJ
    * - FF, 0.77 V, 0 C
      - 4.677 / 0.043
-     - 2.483 / 0.022
-     - 77.32
-     - 0.71
-     - 78.03
-     - 69.59 pJ
+     - 2.234 / 0.019
+     - 77.07
+     - 0.70
+     - 77.78
+     - 69.37 pJ
 
 The unit is sixteen tiles and the top. Dynamic power is internal and
 switching power together, and the energy per cycle is the unit's dynamic
@@ -437,8 +437,8 @@ whole cycle and whose falling edge carries none. A comment above the cell
 names the workload, the sign-off runs, the corner and the 1.11 GHz clock. A
 power analysis of your chip on the views that clocks ``clk`` at 900 ps then
 reports each unit as a macro with the table's dynamic power as internal power
-and the table's leakage. In OpenSTA, one unit on its TT view gives 58.082 mW
-and 1.156 mW, and ``make view-power`` checks all three corners in this way
+and the table's leakage. In OpenSTA, one unit on its TT view gives 57.894 mW
+and 1.150 mW, and ``make view-power`` checks all three corners in this way
 against a fresh run of the script. The tile's views carry the tile's figures
 in the same way, so a power analysis of the unit's netlist on the tile views
 gives sixteen tiles and the top. The power check of sign-off reads the tile
@@ -456,13 +456,49 @@ again, with the commits of the layouts that the runs judged given as
 ``LAYOUT_COMMITS``, and ``make view-power`` fails on views that are more than
 5% away from those runs.
 
+Power in scan shift
+~~~~~~~~~~~~~~~~~~~
+
+In scan shift at 200 MHz, with random data in all eight chains and every
+clock gate open, the unit draws less than in the workload at every corner.
+``make shift-power`` simulates 10,000 shift cycles of the final netlists,
+takes the activity of the last 5,000, which pass more than a whole chain
+through every chain, and times the flat unit with the tiles' netlists and
+the parasitics of both levels in the ``shift`` mode. The table is from the
+release run. The figures leave out glitches, capture cycles and peak current,
+and the views do not carry them.
+
+.. list-table:: Power in scan shift at 200 MHz (mW)
+   :header-rows: 1
+
+   * - corner
+     - unit, dynamic
+     - unit, leakage
+     - unit, total
+     - of the dynamic, sixteen tiles
+   * - SS, 0.63 V, 100 C
+     - 42.81
+     - 5.82
+     - 48.63
+     - 41.33
+   * - TT, 0.70 V, 25 C
+     - 50.11
+     - 0.85
+     - 50.95
+     - 48.35
+   * - FF, 0.77 V, 0 C
+     - 66.29
+     - 0.52
+     - 66.82
+     - 63.97
+
 Clocks and resets
 -----------------
 
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters on ``clk``, a clock pin of 5.67 fF at SS, and reaches
+``core_clk`` enters on ``clk``, a clock pin of 5.46 fF at SS, and reaches
 every register of the unit and its tiles through the unit's own tree. The
 views give the insertion delay from ``clk`` to the registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` groups of ``clk``. All 24
@@ -477,34 +513,33 @@ copies have the same tree, so you balance your tree to their ``clk`` pins.
      - flat, earliest early / latest late arrival
      - mean arrival at the unit's registers, core_clk / axi_clk
    * - SS
-     - 320.6 / 375.1
-     - 304.6 / 393.9
-     - 311.0 / 402.7
-     - 370.0 / 363.3
+     - 317.2 / 363.2
+     - 301.3 / 381.4
+     - 307.5 / 389.2
+     - 341.3 / 340.5
    * - TT
-     - 253.9 / 292.0
-     - 241.2 / 306.6
-     - 244.4 / 311.3
-     - 275.3 / 269.0
+     - 239.0 / 290.0
+     - 227.1 / 304.5
+     - 229.9 / 308.7
+     - 254.2 / 251.3
    * - FF
-     - 203.2 / 253.5
-     - 193.1 / 266.2
-     - 194.6 / 269.0
-     - 221.0 / 215.1
+     - 192.2 / 251.7
+     - 182.6 / 264.3
+     - 183.8 / 266.8
+     - 204.2 / 200.3
 
 The view figures are from the hand-off views. The flat figures are from
 ``build/targets/flat_*/clock.tsv`` of the release run's ``make targets``,
 which timed the unit with the tiles' netlists and parasitics over all
 39,932 registers. They include the BUFx4f_ASAP7_75t_L that the unit's
 constraints put on ``clk``, and with the 5% derates the views lie within
-9 ps of them. The mean arrivals are the sign-off figures
-``clock_arrival_*_func_*_ns`` of the sign-off run of 2026-12-26 00:41 UTC,
-on the same layout.
+8 ps of them. The mean arrivals are the sign-off figures
+``clock_arrival_*_func_*_ns`` of the release run.
 
-The unit's port budgets count from the mean arrival, 370 ps at SS, 275 ps at
-TT and 221 ps at FF. Clock the fabric's registers that talk to a unit at the
+The unit's port budgets count from the mean arrival, 341 ps at SS, 254 ps at
+TT and 204 ps at FF. Clock the fabric's registers that talk to a unit at the
 views' earliest arrival instead, the ``min_clock_tree_path`` of ``clk``
-(320.6 ps at SS and 203.2 ps at FF at a 20 ps transition). The unit's
+(317.2 ps at SS and 192.2 ps at FF at a 20 ps transition). The unit's
 AXI4-Lite outputs change only about 35 ps after its mean register arrival at
 FF, and with 5% derates on both trees a fabric clocked at the mean misses
 hold there. In the integration trial (``runs/integration-1.rst``), 82
@@ -516,7 +551,7 @@ Hang each copy's ``clk`` and the registers that talk to it on one tap of your
 tree, and delay the registers from that tap, so that the derates fall only on
 the unit's tree and your delay. In the trial, a line of buffers set at SS
 tracked the unit's tree at FF (309 ps at SS, 183 ps at FF). The views state
-a minimum period of 873.2 ps at SS on ``clk``.
+a minimum period of 881.7 ps at SS on ``clk``.
 
 AXI clock enable
 ~~~~~~~~~~~~~~~~
@@ -615,11 +650,10 @@ can start from it:
 The file sets the clock ideal at the unit's ``clk`` pin and counts every
 port delay from there. On your chip the port delays come from your own
 registers, clocked by your tree at about the unit's earliest register arrival
-(Core clock). Read alone, the file shows what an unbalanced tree would do. In the ``make
-targets`` run of 2026-12-26 01:13 UTC, on the same layouts as the release,
-it left the unit on its views at SS with
-setup slack of -118 ps at ``irq``, -47 ps at ``scan_out`` and -26 ps at the
-AXI outputs, and hold slack of -286 ps at the AXI inputs. Each of these moves
+(Core clock). Read alone, the file shows what an unbalanced tree would do. In the
+release run's ``make targets`` it left the unit on its views at SS with setup
+slack of -103 ps at ``irq``, -45 ps at ``scan_out`` and +4 ps at the AXI
+outputs, and hold slack of -259 ps at the AXI inputs. Each of these moves
 by the fabric's clock arrival once your tree is built.
 
 Set the clock propagated on your chip even where it is ideal at ``clk``.
@@ -665,10 +699,10 @@ edge, passes south through all sixteen tiles, 298 or 299 flops in each, and
 ends in flops of the control region before ``scan_out`` on the south edge.
 Every scan flop is an SDFH, whose only output is QN, and chains of odd length
 give out the complement of what was shifted in. The lengths and polarities
-are from the scan flush bench on the final netlists of the sign-off run of
-00:41 (``tests/scan/scan_flush_tb.sv``, ``build/integration/scan/unit_flush.log``,
-PASS), and the tile's share from ``scripts/check_floorplan.py`` on the tile's
-finished layout. The end flops were traced in the same netlists.
+are from the scan flush bench on the final netlists of the release run
+(``tests/scan/scan_flush_tb.sv``, PASS), and the tile's share from
+``scripts/check_floorplan.py`` on the tile's finished layout. The end flops
+were traced in the same netlists.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -687,7 +721,7 @@ finished layout. The end flops were traced in the same netlists.
      - 4,995 (299)
      - inverted
      - ``slice[0].u_slice.table_entry[3].entry_value[4]$_DFF_P_``
-     - ``u_axi_slave.write_data[15]$_DFF_P_``
+     - ``u_axi_slave.write_data[16]$_DFF_P_``
    * - 2
      - 4,980 (298)
      - as shifted in
@@ -697,17 +731,17 @@ finished layout. The end flops were traced in the same netlists.
      - 4,995 (299)
      - inverted
      - ``slice[1].u_slice.table_entry[18].entry_value[3]$_DFF_P_``
-     - ``reset_n$_DFF_P_``
+     - ``irq_q$_DFF_P_``
    * - 4
      - 4,996 (299)
      - as shifted in
      - ``slice[1].u_slice.table_entry[17].entry_value[20]$_DFF_P_``
-     - ``u_checkpoint.slot[41].value[2]$_DFF_P_``
+     - ``u_checkpoint.slot[16].value[1]$_DFF_P_``
    * - 5
      - 4,995 (299)
      - inverted
      - ``slice[1].u_slice.table_entry[18].entry_value[16]$_DFF_P_``
-     - ``u_checkpoint.slot[41].value[21]$_DFF_P_``
+     - ``u_axi_slave.s_axi_rresp[0]$_DFF_P_``
    * - 6
      - 4,980 (298)
      - as shifted in
@@ -717,12 +751,12 @@ finished layout. The end flops were traced in the same netlists.
      - 4,995 (299)
      - inverted
      - ``setup_q[28]$_DFF_P_``
-     - ``u_axi_slave.s_axi_rresp[0]$_DFF_P_``
+     - ``u_checkpoint.slot[17].value[2]$_DFF_P_``
 
 The chains hold 39,932 flops, 2,390 in each tile and 1,692 in the control
 region. A full load of the longest chain takes 4,996 shift cycles, 24.98 us
 at 5,000 ps. In shift the scan ports leave 2,000 ps outside the unit, and the
-unit's setup slack in shift was +2,629 ps at SS in the sign-off run of 00:41.
+unit's setup slack in shift was +2,617 ps at SS in the release run.
 
 The models
 ----------
@@ -760,7 +794,7 @@ the tiles' netlists and the parasitics of both levels, and compares the slack
 at each of the 127 timed ports. The table gives flat slack less view slack in
 the release run's ``make targets``, over the ports of each class. A
 positive figure means that the views are pessimistic. Every port is within
-3.9 ps, against a limit of 10 ps.
+0.6 ps, against a limit of 10 ps.
 
 .. list-table:: Unit views against flat timing (ps)
    :header-rows: 1
@@ -773,55 +807,56 @@ positive figure means that the views are pessimistic. Every port is within
      - hold TT
      - hold FF
    * - AXI4-Lite inputs
-     - 0.8 to 3.7
-     - 0.6 to 3.9
-     - 0.6 to 3.4
-     - -3.0 to -0.6
-     - -3.1 to -0.6
-     - -2.8 to -0.6
+     - 0.0 to 0.1
+     - 0.0 to 0.1
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.1 to 0.0
+     - -0.1 to 0.0
    * - AXI4-Lite outputs
      - 0.0 to 0.4
      - 0.1 to 0.6
-     - 0.1 to 0.4
-     - 0.1 to 0.6
-     - 0.1 to 0.4
+     - 0.2 to 0.4
+     - 0.2 to 0.6
+     - 0.0 to 0.3
      - 0.0 to 0.2
    * - ``rst_n``
-     - 1.4
-     - 1.3
-     - 1.1
-     - -1.3
-     - -1.2
-     - -1.2
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
    * - ``axi_clk_en``
-     - 0.8
-     - 0.8
-     - 0.9
-     - -0.7
-     - -0.7
-     - -0.7
-   * - ``irq``
-     - -0.7
+     - 0.1
+     - 0.1
+     - 0.1
      - -0.1
      - 0.0
-     - 0.5
+     - 0.0
+   * - ``irq``
+     - 0.1
+     - 0.1
+     - 0.3
+     - 0.2
      - 0.1
      - 0.1
    * - ``scan_in``, ``scan_out``
-     - 0.1 to 0.9
-     - 0.3 to 0.9
-     - 0.1 to 0.9
-     - -0.6 to 0.5
-     - -0.8 to 0.4
-     - -0.8 to 0.3
+     - -0.1 to 0.4
+     - 0.0 to 0.6
+     - 0.0 to 0.4
+     - 0.1 to 0.4
+     - 0.0 to 0.2
+     - 0.0 to 0.2
 
-The views are optimistic for hold at the AXI4-Lite inputs by up to 3.1 ps,
-so keep that much margin on your hold paths into the unit. The tile's views,
-on which the unit's views were timed, were compared with flat timing at all
-8,099 timed tile ports (``make boundary-slack``). The broadcasts
-(``overflow``, ``digit``, ``control``), which cross all sixteen tiles, are
-pessimistic for setup by up to 8.7 ps, the ``overflow`` inputs are
-optimistic for hold by up to 4.7 ps, and the other buses are within 1.9 ps.
+The views are optimistic for hold at the AXI4-Lite inputs by 0.1 ps at most.
+Each input pin's buffer stands at its port, so the wire that the pin's
+lumped capacitance stands for is short. The tile's views, on which the
+unit's views were timed, were compared with flat timing at all 8,099 timed
+tile ports (``make boundary-slack``). The broadcasts (``overflow``,
+``digit``, ``control``), which cross all sixteen tiles, lie within 8.8 ps
+pessimistic and 5.7 ps optimistic for setup and within 6.2 ps pessimistic
+and 4.6 ps optimistic for hold, and the other buses are within 1.9 ps.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
