@@ -542,8 +542,8 @@ views' earliest arrival instead, the ``min_clock_tree_path`` of ``clk``
 (317.2 ps at SS and 192.2 ps at FF at a 20 ps transition). The unit's
 AXI4-Lite outputs change only about 35 ps after its mean register arrival at
 FF, and with 5% derates on both trees a fabric clocked at the mean misses
-hold there. In the integration trial (``runs/integration-1.rst``), 82
-registers that capture ``s_axi_rdata`` and ``s_axi_rresp`` missed hold by up
+hold there. In the first integration trial (``runs/integration-1.rst``, on
+the views of release 1.0), 82 registers that capture ``s_axi_rdata`` and ``s_axi_rresp`` missed hold by up
 to 18.5 ps at FF before repair when their clock arrived at the mean. At the
 earliest arrival no unit port missed hold.
 
@@ -568,8 +568,8 @@ depth up to the mean arrival. Sign-off times this path in every mode.
 
 The integration trial drove ``axi_clk_en`` from a register beside the divider
 that enables its own AXI clock gate, both clocked through the unit's tap. The
-pin kept +510.8 ps of setup at SS, the least of any unit port, and +123.3 ps
-of hold at FF.
+pin kept +583.0 ps of setup at SS and +83.9 ps of hold at FF in the release
+run's trial.
 
 Reset
 ~~~~~
@@ -878,11 +878,12 @@ What the models leave out
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~
 
-An integration trial (``runs/integration-1.rst``) placed 24 copies in one row,
+An integration trial (``runs/integration-1.rst``, repeated in the release
+run) placed 24 copies in one row,
 abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty views
 alone, with registers of its own under each copy, and routed it to fill.
 Every unit port met setup and hold at SS and FF in the functional mode, and
-the router's timing and OpenSTA's agreed within 0.14 ps at every port. The
+the router's timing and OpenSTA's agreed within 0.13 ps at every port. The
 kit's DRC deck found nothing at the seam of two copies that one copy alone
 lacks. These were not measured:
 

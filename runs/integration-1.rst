@@ -9,7 +9,8 @@ stub each. The chip is routed to fill, every unit port is timed at SS and FF
 in the router and in OpenSTA, and the kit's DRC deck runs across the seam of
 two copies of ``msu.gds``. The figures come from ``make trial`` on an empty
 ``build/integration`` at commit ``6508407`` on 2026-12-26, against the
-hand-off of the release run.
+hand-off views of release 1.0. The trial of the release 1.1 run, on the
+unit's new layout, is recorded in ``runs/release-2.rst``.
 
 .. image:: ../doc/images/msu_trial.png
    :alt: the routed trial, 24 units in a row over the fabric's rows
