@@ -135,3 +135,39 @@ record of its own beside this table.
      - 0
      - 0
      - 1,481,986 die, 2,978.208 x 497.610
+   * - :doc:`views-2`
+     - msu
+     - full sign-off, PASS
+     - +27.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
+   * - :doc:`release-2`
+     - msu_tile
+     - clean build, full sign-off, PASS
+     - +0.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`release-2`
+     - msu
+     - clean build, full sign-off, PASS
+     - +27.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
+   * - :doc:`release-2`
+     - msu_trial, 24 units from the views of release 1.1
+     - fill, port timing, seam DRC
+     - +569.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 1,481,986 die, 2,978.208 x 497.610
