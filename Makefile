@@ -20,6 +20,8 @@ UNIT_VIEWS = build/msu/msu.lef build/msu/msu_SS.lib build/msu/msu_TT.lib build/m
 
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_checks_$(corner).tsv build/msu/port_checks_$(corner).tsv)
 .SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/port_drives_$(corner).tsv build/msu/port_drives_$(corner).tsv)
+.SECONDARY: $(foreach corner,SS TT FF,build/msu_tile/msu_tile_$(corner).ports.lib build/msu_tile/hops_netlist_$(corner).tsv \
+  build/msu_tile/hops_view_$(corner).tsv)
 
 .PHONY: tile unit layout tile-views unit-views tile-report unit-report images
 .PHONY: tile-routed unit-routed routed gds
@@ -168,11 +170,40 @@ build/msu_tile/port_checks_%.tsv: build/msu_tile/12_finish.v build/msu_tile/fina
 # tile's power from the last sign-off runs
 VIEW_POWER = flow/view_power.tsv
 
-build/msu_tile/msu_tile_%.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/port_checks_%.tsv scripts/correct_view.py \
+build/msu_tile/msu_tile_%.ports.lib: build/msu_tile/msu_tile_%.raw.lib build/msu_tile/port_checks_%.tsv scripts/correct_view.py \
   $(VIEW_POWER)
 	python3 scripts/correct_view.py --view $< --checks build/msu_tile/port_checks_$*.tsv --clock-slew 20 --data-slew 20 \
 	  --drives build/msu_tile/port_drives_$*.tsv --driver $(TILE_DRIVER) --driver-lib $(call driver_lib,SLVT,$*) \
 	  --power $(VIEW_POWER) --corner $* --out $@ --report build/msu_tile/view_shifts_$*.tsv
+
+# Feed-through arcs of the tile views, set to the hop between abutted tiles that flat timing gives.
+# Sixteen tiles pass the broadcasts on, so that a hop read 0.7 ps slow on the view put the unit's
+# views 11.8 ps behind flat timing at the last tile. A chain of four tiles is timed flat and on
+# the views, and each arc moves by the difference at the hop from the second tile to the third.
+CHAIN = build/msu_tile/chain.v build/msu_tile/chain.spef build/msu_tile/chain_arcs.tsv
+CHAIN_RUN = CELL=msu_tile CHAIN_VERILOG=build/msu_tile/chain.v CHAIN_SPEF=build/msu_tile/chain.spef \
+  ARCS=build/msu_tile/chain_arcs.tsv DRIVER=$(TILE_DRIVER) DATA_SLEW=20 LOAD=4
+
+$(CHAIN) &: build/msu_tile/msu_tile_SS.raw.lib scripts/feedthrough_chain.py
+	python3 scripts/feedthrough_chain.py --view $< --cell msu_tile --copies 4 \
+	  --verilog build/msu_tile/chain.v --spef build/msu_tile/chain.spef --arcs build/msu_tile/chain_arcs.tsv
+
+build/msu_tile/hops_netlist_%.tsv: $(CHAIN) build/msu_tile/12_finish.v build/msu_tile/final.spef scripts/feedthrough_hops.tcl
+	CORNER=$* $(CHAIN_RUN) TILE_VIEW=netlist TILE_NETLIST=build/msu_tile/12_finish.v TILE_SPEF=build/msu_tile/final.spef \
+	  OUT=$@ sta -no_init -threads 4 -exit scripts/feedthrough_hops.tcl > build/msu_tile/hops_netlist_$*.log 2>&1 \
+	  || { tail -5 build/msu_tile/hops_netlist_$*.log; exit 1; }
+	@tail -1 build/msu_tile/hops_netlist_$*.log
+
+build/msu_tile/hops_view_%.tsv: $(CHAIN) build/msu_tile/msu_tile_%.ports.lib scripts/feedthrough_hops.tcl
+	CORNER=$* $(CHAIN_RUN) TILE_VIEW=liberty TILE_LIB=build/msu_tile/msu_tile_$*.ports.lib \
+	  OUT=$@ sta -no_init -threads 4 -exit scripts/feedthrough_hops.tcl > build/msu_tile/hops_view_$*.log 2>&1 \
+	  || { tail -5 build/msu_tile/hops_view_$*.log; exit 1; }
+	@tail -1 build/msu_tile/hops_view_$*.log
+
+build/msu_tile/msu_tile_%.lib: build/msu_tile/msu_tile_%.ports.lib build/msu_tile/hops_netlist_%.tsv \
+  build/msu_tile/hops_view_%.tsv scripts/feedthrough_arcs.py
+	python3 scripts/feedthrough_arcs.py --view $< --flat-hops build/msu_tile/hops_netlist_$*.tsv \
+	  --view-hops build/msu_tile/hops_view_$*.tsv --out $@ --report build/msu_tile/arc_shifts_$*.tsv
 
 # The same for the unit, timed on the tile views
 build/msu/port_checks_%.tsv: build/msu/12_finish.v build/msu/final.spef build/msu_tile/msu_tile_%.lib scripts/port_checks.tcl \
