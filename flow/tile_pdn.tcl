@@ -14,7 +14,10 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 {*}[concat {*}[lmap {key value} $m5_strap {list -$key $value}]]
 add_pdn_stripe -grid tile -layer M6 {*}[concat {*}[lmap {key value} $m6_strap {list -$key $value}]]
 add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
+# Split the rail stacks into single cuts, each with pads of its own. An array's M3 pad lies across
+# M3, wider than the 18 nm cuts, and the ASAP7 design rule manual wants each via as wide as its top
+# metal (V2.M3.AUX.2). The 60 nm pitch keeps the V4 cuts 36 nm apart.
+add_pdn_connect -grid tile -layers {M2 M5} -split_cuts {M3 0.06 M4 0.06}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 

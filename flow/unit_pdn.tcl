@@ -19,7 +19,10 @@ add_pdn_stripe -grid unit -layer M7 {*}[strap_options $m7_strap]
 add_pdn_stripe -grid unit -layer M8 {*}[strap_options $m8_strap]
 add_pdn_stripe -grid unit -layer M9 {*}[strap_options $m9_strap]
 add_pdn_connect -grid unit -layers {M1 M2}
-add_pdn_connect -grid unit -layers {M2 M7} -cut_pitch {0.078 0.078}
+# Split the rail stacks into single cuts, each with pads of its own, since an array's M3 and M5 pads
+# lie across their layers and leave the cuts narrower than their top metal (V2.M3.AUX.2, V4.M5.AUX.2).
+# The kit's own V5 keeps the M5 pad along M5. The 60 nm pitch keeps the V4 and V5 cuts 36 nm apart.
+add_pdn_connect -grid unit -layers {M2 M7} -cut_pitch {0.078 0.078} -fixed_vias {VIA56} -split_cuts {M3 0.06 M4 0.06 M5 0.06}
 add_pdn_connect -grid unit -layers {M7 M8}
 add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch {0.114 0.114}
 
