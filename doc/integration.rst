@@ -938,6 +938,13 @@ through the input's extracted wire, and the pin's capacitance is set to the
 lumped load that gives that buffer the same delay, never more than the
 wire's and pins' total. The tile's views were written the same way, with the
 feed-through buffer BUFx6f_ASAP7_75t_SL of the neighbouring tile as driver.
+The tile's 57 feed-through arcs (``overflow``, ``digit``, ``control``) were
+then set to the hop that flat timing gives between abutted tiles: a chain of
+four tiles is timed once flat and once on the views, and each arc keeps one
+timing group whose delay tables move by the difference
+(``scripts/feedthrough_arcs.py``; ``runs/views-3.rst``). Sixteen tiles pass
+the broadcasts on, so that an error of a fraction of a picosecond a hop adds
+up across the unit.
 
 Accuracy
 ~~~~~~~~
