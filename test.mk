@@ -45,9 +45,16 @@ floorplan-check: build/msu_tile/7_place.def build/msu_tile/12_finish.def build/m
 	  --lef $(TILE_LEFS) build/msu_tile/msu_tile.lef --most-height-over-width 6 --tiles 16 --most-channel 10 \
 	  --settings flow/msu.tcl --top-layer M7
 
-# The floorplan check must fail on a layout that misses its targets
-floorplan-check-fails: build/msu_tile/7_place.def
+# The floorplan check must fail on a layout that misses its targets, and on a finished tile in which
+# a scan path through a pair of inverters carries the complement
+floorplan-check-fails: build/msu_tile/7_place.def build/msu_tile/12_finish.def tests/floorplan/break_pair.py
 	! python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
 	  --lef $(TILE_LEFS) --utilization 60 --aspect 1 2 --pin-layer M4 --chains 9 \
 	  --settings flow/msu_tile.tcl --top-layer M5
-	@echo "floorplan-check-fails: the check failed on wrong targets, as it must"
+	mkdir -p build/floorplan_fails
+	python3 tests/floorplan/break_pair.py --def build/msu_tile/12_finish.def --out build/floorplan_fails/odd_pair.def
+	! python3 scripts/check_floorplan.py --level msu_tile --def build/floorplan_fails/odd_pair.def \
+	  --lef $(TILE_LEFS) --aspect 4 6 --pin-layer M5 --chains 8 --settings flow/msu_tile.tcl --top-layer M6 \
+	  > build/floorplan_fails/odd_pair.log
+	grep "^check_floorplan: FAIL 7 of 8 chains run from scan_in to scan_out" build/floorplan_fails/odd_pair.log
+	@echo "floorplan-check-fails: the check failed on wrong targets and on the odd inverter pair, as it must"

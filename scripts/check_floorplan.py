@@ -108,25 +108,42 @@ def is_buffer(design, component):
     return design["components"][component][0].startswith(("BUF", "HB"))
 
 
+def is_inverter(design, component):
+    return design["components"][component][0].startswith("INV")
+
+
 def behind_buffers(design, net_of_pin, net, depth=8):
-    """The nets that a net reaches directly or through buffers, itself first."""
+    """The nets that a net reaches directly, through buffers or through pairs of inverters, itself
+    first. Repair may rebuffer a scan path with two inverters; a net behind an odd number of them
+    carries the complement and is not returned."""
     nets = [net]
-    frontier = [net]
-    for _ in range(depth):
+    seen = {(net, 0)}
+    frontier = [(net, 0)]
+    for _ in range(2 * depth):
         following = []
-        for current in frontier:
+        for current, parity in frontier:
             for component, pin in design["nets"].get(current, []):
-                if component != "PIN" and pin == "A" and is_buffer(design, component):
-                    output = net_of_pin.get((component, "Y"))
-                    if output and output not in nets:
+                if component == "PIN" or pin != "A":
+                    continue
+                if is_buffer(design, component):
+                    step = 0
+                elif is_inverter(design, component):
+                    step = 1
+                else:
+                    continue
+                output = net_of_pin.get((component, "Y"))
+                state = (output, parity ^ step)
+                if output and state not in seen:
+                    seen.add(state)
+                    following.append(state)
+                    if state[1] == 0 and output not in nets:
                         nets.append(output)
-                        following.append(output)
         frontier = following
     return nets
 
 
 def trace_chain(design, start_net, scan_in_pins, out_port):
-    """Follow a chain from a net through scan inputs and the buffers between them."""
+    """Follow a chain from a net through scan inputs and the buffers and inverter pairs between them."""
     net_of_pin = {}
     for net, pins in design["nets"].items():
         for component, pin in pins:
