@@ -9,9 +9,9 @@ abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
 ``msu_FF.lib`` alone. The hand-off page lists the files and how they are
 rebuilt.
 
-The figures come from the release run of commit ``3ccc952`` (release 1.2),
+The figures come from the release run of commit ``2c3190c`` (release 1.2),
 which ran ``make signoff``, ``make handoff`` and ``make trial`` from a clean
-checkout on 2026-12-26 (``runs/release-3.rst``). Where a section was not
+checkout on 2026-12-26 (``runs/release-4.rst``). Where a section was not
 measured again on release 1.2, it names the release 1.1 run
 (``runs/release-2.rst``) as its source.
 The views, the abstract and the constraints are those that run wrote into
@@ -398,16 +398,25 @@ column the rest, the top's grid over the tiles included.
 
 The unit's layout breaks the manual in these places:
 
-- The rail stacks of both grids join the M2 rails to the straps through via
+- The rail stacks of both grids joined the M2 rails to the straps through via
   arrays. Their M3 pads, and in the unit their M5 and M6 pads too, lie across
   their layer, so each cut is narrower than its top metal (sections 3.13 and
-  3.15). The deck marks only some of them, and none of the unit's V4. A split
-  of these stacks into single cuts with pads of their own was tried on each
-  level's grid alone (``make kit-deck-grids``, 40 rows 32.4 um wide): the V2
-  narrower than their M3 went from 738 to 0 in the tile and from 246 to 0 in
-  the unit, and the unit's narrow V4 from 246 to 0, with no new rule marked.
-  It has not been laid out with both levels and signed off, so release 1.2
-  keeps the grids of release 1.1 and these breaks with them.
+  3.15). The deck marks only some of them, and none of the unit's V4. From
+  release 1.2 on, the stacks are single cuts with pads of their own at a
+  60 nm pitch, and the unit's V5 is the kit's own VIA56
+  (``flow/tile_pdn.tcl``, ``flow/unit_pdn.tcl``). On each level's grid alone
+  (``make kit-deck-grids``, 40 rows 32.4 um wide, run on commit ``2c3190c``)
+  no V2, V3 or V4 of a rail stack is narrower than its top metal (the tile's
+  738 narrow V2 before, the unit's 246 narrow V2 and 246 narrow V4), and the
+  deck marks no rule that was clean before: the tile's grid keeps 492
+  ``V4.M5.AUX.2`` on its M5 straps and 48 ``V5.M6.AUX.2``, the unit's 246
+  ``V5.M6.AUX.2``, 246 ``V6.M7.AUX.2`` and 252 ``V7.M8.AUX.2``, all on wide
+  straps (next item). Both levels of release 1.2 were laid out and signed
+  off with the split stacks. On the release 1.2 tile (``make kit-deck`` on
+  the hand-off GDS of the release run's first attempt, equal file for file to
+  the release run's, ``runs/release-4.rst``; 44 minutes) the
+  deck marks no ``V2.M3.AUX.2`` (2,089 in release 1.1); the table below gives
+  the tile's count by rule. The release 1.2 unit was not counted.
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut
@@ -420,6 +429,34 @@ The unit's layout breaks the manual in these places:
   technology LEF does not give the router these rules, so removing the markers
   needs the rules in a run-time copy of the LEF and routing again, which was
   not tried.
+
+.. list-table:: Markers of the kit's deck on the tile, releases 1.1 and 1.2
+   :header-rows: 1
+
+   * - rule
+     - 1.1
+     - 1.2
+   * - ``V2.M3.AUX.2``
+     - 2,089
+     - 0
+   * - ``V4.M5.AUX.2``
+     - 4,178
+     - 4,178
+   * - ``V5.M6.AUX.2``
+     - 6,537
+     - 6,328
+   * - ``M4.S.3``, ``M4.S.4``, ``M4.S.5``
+     - 19, 15, 1,538
+     - 15, 13, 1,566
+   * - ``M5.S.5``
+     - 404
+     - 348
+   * - ``M1.S.2``, ``LIG.S.4-5``, ``LIG.LISD.S.7``, ``V0.S.1``
+     - 2,417, 2,390, 156, 131
+     - 2,417, 2,390, 156, 131
+   * - all
+     - 19,874 in 11 rules
+     - 17,542 in 10 rules
 
 The other markers are not the unit's to fix. ``M1.S.2``, ``LIG.S.4-5``,
 ``LIG.LISD.S.7`` and ``V0.S.1`` lie in the kit's SDFHx1 to SDFHx3, TIELOx1 and
@@ -512,17 +549,17 @@ M6 pins and the unit over the whole length of each M9 pin.
      - VDD
      - VSS
    * - tile, release run
-     - 0.257%
-     - 0.270%
+     - 0.247%
+     - 0.300%
    * - unit from its M9 pins to the tile pins, each tile at 3.382 mW, release run
-     - 0.697%
-     - 0.632%
+     - 0.682%
+     - 0.580%
    * - tile and unit together
-     - 0.954%
-     - 0.902%
+     - 0.929%
+     - 0.880%
    * - left to your chip
-     - 2.046% (14.3 mV)
-     - 2.098% (14.7 mV)
+     - 2.071% (14.5 mV)
+     - 2.120% (14.8 mV)
 
 The unit's worst point is the clock trunk buffer ``clk_half_7`` at
 (48.168, 224.1) um. The unit's analysis counts each tile's current from the
@@ -556,26 +593,26 @@ that run.
      - unit, total
      - unit, energy per cycle
    * - SS, 0.63 V, 100 C
-     - 2.786 / 0.268
-     - 1.181 / 0.128
-     - 45.75
-     - 4.41
-     - 50.16
-     - 41.18 pJ
+     - 2.843 / 0.269
+     - 1.203 / 0.126
+     - 46.69
+     - 4.44
+     - 51.13
+     - 42.02 pJ
    * - TT, 0.70 V, 25 C
-     - 3.348 / 0.033
-     - 1.397 / 0.015
-     - 54.97
-     - 0.55
-     - 55.52
-     - 49.47 pJ
+     - 3.401 / 0.034
+     - 1.420 / 0.015
+     - 55.84
+     - 0.56
+     - 56.39
+     - 50.25 pJ
    * - FF, 0.77 V, 0 C
-     - 4.442 / 0.019
-     - 1.872 / 0.009
-     - 72.95
-     - 0.32
-     - 73.26
-     - 65.65 pJ
+     - 4.510 / 0.020
+     - 1.903 / 0.009
+     - 74.07
+     - 0.33
+     - 74.39
+     - 66.66 pJ
 
 The unit is sixteen tiles and the top. Dynamic power is internal and
 switching power together, and the energy per cycle is the unit's dynamic
@@ -594,7 +631,11 @@ and 0.548 mW, and ``make view-power`` checks all three corners in this way
 against a fresh run of the script. The tile's views carry the tile's figures
 in the same way, so a power analysis of the unit's netlist on the tile views
 gives sixteen tiles and the top. The power check of sign-off reads the tile
-views of the unit in this way, and counts each tile at 3.382 mW at TT.
+views of the unit in this way, and counts each tile at 3.382 mW at TT, the
+figure of the tile layouts of commit ``b370ebd`` that ``flow/view_power.tsv``
+holds; the release 1.2 tile draws 3.435 mW, and the unit's views lie 1.5% to
+2.0% under the table above at each corner, within the 5% that
+``make view-power`` allows.
 Release 1.1 drew 59.04 mW at TT and leaked 8.00 mW at SS; the power recovery
 of release 1.2 is recorded in ``runs/recovery-1.rst``.
 
@@ -631,20 +672,20 @@ and the views do not carry them.
      - unit, total
      - of the dynamic, sixteen tiles
    * - SS, 0.63 V, 100 C
-     - 39.73
-     - 3.38
-     - 43.10
-     - 38.50
+     - 39.21
+     - 3.43
+     - 42.64
+     - 37.99
    * - TT, 0.70 V, 25 C
-     - 48.13
-     - 0.42
-     - 48.56
-     - 46.65
+     - 47.37
+     - 0.43
+     - 47.80
+     - 45.89
    * - FF, 0.77 V, 0 C
-     - 63.49
-     - 0.25
-     - 63.74
-     - 61.54
+     - 62.45
+     - 0.26
+     - 62.71
+     - 60.50
 
 Clocks and resets
 -----------------
@@ -667,20 +708,20 @@ copies have the same tree, so you balance your tree to their ``clk`` pins.
      - flat, earliest early / latest late arrival
      - mean arrival at the unit's registers, core_clk / axi_clk
    * - SS
-     - 313.6 / 361.6
-     - 297.9 / 379.7
-     - 304.2 / 387.7
-     - 344.4 / 339.4
+     - 317.6 / 377.6
+     - 301.7 / 396.5
+     - 307.6 / 404.3
+     - 353.8 / 344.4
    * - TT
-     - 234.3 / 289.1
-     - 222.6 / 303.5
-     - 225.5 / 307.9
-     - 255.2 / 250.2
+     - 240.3 / 299.7
+     - 228.3 / 314.7
+     - 230.9 / 318.8
+     - 262.3 / 253.9
    * - FF
-     - 188.7 / 250.8
-     - 179.3 / 263.3
-     - 180.5 / 265.9
-     - 204.0 / 199.3
+     - 192.5 / 257.6
+     - 182.8 / 270.5
+     - 183.9 / 273.0
+     - 210.0 / 202.3
 
 The view figures are from the hand-off views. The flat figures are from
 ``build/targets/flat_*/clock.tsv`` of the release run's ``make targets``,
@@ -690,10 +731,10 @@ constraints put on ``clk``, and with the 5% derates the views lie within
 8 ps of them. The mean arrivals are the sign-off figures
 ``clock_arrival_*_func_*_ns`` of the release run.
 
-The unit's port budgets count from the mean arrival, 344 ps at SS, 255 ps at
-TT and 204 ps at FF. Clock the fabric's registers that talk to a unit at the
+The unit's port budgets count from the mean arrival, 354 ps at SS, 262 ps at
+TT and 210 ps at FF. Clock the fabric's registers that talk to a unit at the
 views' earliest arrival instead, the ``min_clock_tree_path`` of ``clk``
-(313.6 ps at SS and 188.7 ps at FF at a 20 ps transition). The unit's
+(317.6 ps at SS and 192.5 ps at FF at a 20 ps transition). The unit's
 AXI4-Lite outputs change only about 35 ps after its mean register arrival at
 FF, and with 5% derates on both trees a fabric clocked at the mean misses
 hold there. In the first integration trial (``runs/integration-1.rst``, on
@@ -704,8 +745,8 @@ earliest arrival no unit port missed hold.
 Hang each copy's ``clk`` and the registers that talk to it on one tap of your
 tree, and delay the registers from that tap, so that the derates fall only on
 the unit's tree and your delay. In the trial, a line of buffers set at SS
-tracked the unit's tree at FF (305 ps at SS, 181 ps at FF). The views state
-a minimum period of 895.1 ps at SS on ``clk``.
+tracked the unit's tree at FF (307 ps at SS, 182 ps at FF). The views state
+a minimum period of 894.8 ps at SS on ``clk``.
 
 AXI clock enable
 ~~~~~~~~~~~~~~~~
@@ -722,7 +763,7 @@ depth up to the mean arrival. Sign-off times this path in every mode.
 
 The integration trial drove ``axi_clk_en`` from a register beside the divider
 that enables its own AXI clock gate, both clocked through the unit's tap. The
-pin kept +583.0 ps of setup at SS and +83.9 ps of hold at FF in the release
+pin kept +583.5 ps of setup at SS and +83.8 ps of hold at FF in the release
 run's trial.
 
 Reset
@@ -806,14 +847,13 @@ port delay from there. On your chip the port delays come from your own
 registers, clocked by your tree at about the unit's earliest register arrival
 (Core clock). Read alone, the file shows what an unbalanced tree would do. In the
 release run's ``make targets`` it left the unit on its views at SS with setup
-slack of -103 ps at ``irq``, -45 ps at ``scan_out`` and +4 ps at the AXI
-outputs, and hold slack of -259 ps at the AXI inputs. Each of these moves
+slack of -104 ps at ``irq``, -18 ps at ``scan_out`` and -31 ps at the AXI
+outputs, and hold slack of -284 ps at the AXI inputs. Each of these moves
 by the fabric's clock arrival once your tree is built.
 
 Set the clock propagated on your chip even where it is ideal at ``clk``.
 With an ideal clock, OpenSTA takes the views' clock tree path off each check
-at the unit's pins (the "macro clock tree delay" of its reports, -315.8 ps
-for setup at SS). On a chip the unit's pins are not ports, so give the
+at the unit's pins (the "macro clock tree delay" of its reports). On a chip the unit's pins are not ports, so give the
 two-cycle exceptions of the AXI4-Lite ports with ``-through`` on the unit's
 pins, as ``tests/integration/msu_trial.sdc`` does.
 
@@ -870,36 +910,36 @@ were traced in the same netlists.
      - 4,996 (299)
      - as shifted in
      - ``slice[0].u_slice.table_entry[4].entry_value[1]$_DFF_P_``
-     - ``u_axi_slave.write_address[7]$_DFF_P_``
+     - ``u_axi_slave.write_address[6]$_DFF_P_``
    * - 1
      - 4,995 (299)
      - inverted
      - ``slice[0].u_slice.table_entry[3].entry_value[4]$_DFF_P_``
-     - ``u_axi_slave.write_data[16]$_DFF_P_``
+     - ``u_sequencer.interval_count[9]$_DFF_P_``
    * - 2
      - 4,980 (298)
      - as shifted in
-     - ``slice[1].u_slice.table_entry[13].entry_value[2]$_DFF_P_``
-     - ``u_axi_slave.write_data[26]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[14].entry_value[1]$_DFF_P_``
+     - ``u_axi_slave.write_data[27]$_DFF_P_``
    * - 3
      - 4,995 (299)
      - inverted
-     - ``slice[1].u_slice.table_entry[18].entry_value[3]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[16].entry_value[0]$_DFF_P_``
      - ``irq_q$_DFF_P_``
    * - 4
      - 4,996 (299)
      - as shifted in
-     - ``slice[1].u_slice.table_entry[17].entry_value[20]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[17].entry_value[21]$_DFF_P_``
      - ``u_checkpoint.slot[16].value[1]$_DFF_P_``
    * - 5
      - 4,995 (299)
      - inverted
-     - ``slice[1].u_slice.table_entry[18].entry_value[16]$_DFF_P_``
-     - ``u_axi_slave.s_axi_rresp[0]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[18].entry_value[10]$_DFF_P_``
+     - ``u_checkpoint.slot[18].value[8]$_DFF_P_``
    * - 6
      - 4,980 (298)
      - as shifted in
-     - ``slice[2].u_slice.table_entry[16].entry_value[0]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[16].entry_value[14]$_DFF_P_``
      - ``u_axi_slave.r_pending$_DFFE_PP_``
    * - 7
      - 4,995 (299)
@@ -910,7 +950,7 @@ were traced in the same netlists.
 The chains hold 39,932 flops, 2,390 in each tile and 1,692 in the control
 region. A full load of the longest chain takes 4,996 shift cycles, 24.98 us
 at 5,000 ps. In shift the scan ports leave 2,000 ps outside the unit, and the
-unit's setup slack in shift was +2,617 ps at SS in the release run.
+unit's setup slack in shift was +2,661 ps at SS in the release run.
 
 The models
 ----------
@@ -955,7 +995,7 @@ the tiles' netlists and the parasitics of both levels, and compares the slack
 at each of the 127 timed ports. The table gives flat slack less view slack in
 the release run's ``make targets``, over the ports of each class. A
 positive figure means that the views are pessimistic. Every port is within
-0.6 ps, against a limit of 10 ps.
+0.9 ps, against a limit of 10 ps.
 
 .. list-table:: Unit views against flat timing (ps)
    :header-rows: 1
@@ -975,16 +1015,16 @@ positive figure means that the views are pessimistic. Every port is within
      - -0.1 to 0.0
      - -0.1 to 0.0
    * - AXI4-Lite outputs
-     - 0.0 to 0.4
      - 0.1 to 0.6
+     - 0.3 to 0.8
      - 0.2 to 0.4
-     - 0.2 to 0.6
-     - 0.0 to 0.3
+     - 0.2 to 0.5
+     - 0.0 to 0.2
      - 0.0 to 0.2
    * - ``rst_n``
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.1
+     - 0.1
+     - 0.1
      - 0.0
      - 0.0
      - 0.0
@@ -992,32 +1032,35 @@ positive figure means that the views are pessimistic. Every port is within
      - 0.1
      - 0.1
      - 0.1
-     - -0.1
+     - 0.0
      - 0.0
      - 0.0
    * - ``irq``
      - 0.1
-     - 0.1
-     - 0.3
      - 0.2
-     - 0.1
-     - 0.1
+     - 0.2
+     - -0.8
+     - -0.6
+     - -0.2
    * - ``scan_in``, ``scan_out``
-     - -0.1 to 0.4
-     - 0.0 to 0.6
+     - -0.1 to 0.2
      - 0.0 to 0.4
-     - 0.1 to 0.4
+     - 0.0 to 0.4
+     - 0.1 to 0.5
      - 0.0 to 0.2
      - 0.0 to 0.2
 
-The views are optimistic for hold at the AXI4-Lite inputs by 0.1 ps at most.
+The views are optimistic for hold at the AXI4-Lite inputs by 0.1 ps at most,
+and at ``irq`` by 0.8 ps at SS.
 Each input pin's buffer stands at its port, so the wire that the pin's
 lumped capacitance stands for is short. The tile's views, on which the
 unit's views were timed, were compared with flat timing at all 8,099 timed
 tile ports (``make boundary-slack``). The broadcasts (``overflow``,
-``digit``, ``control``), which cross all sixteen tiles, lie within 8.8 ps
-pessimistic and 5.7 ps optimistic for setup and within 6.2 ps pessimistic
-and 4.6 ps optimistic for hold, and the other buses are within 1.9 ps.
+``digit``, ``control``), which cross all sixteen tiles, lie within 0.6 ps
+pessimistic and 8.3 ps optimistic for setup and within 3.9 ps either way for
+hold, and the other buses are within 1.8 ps. The
+views' feed-through arcs are set to the hop between abutted tiles in flat
+timing (Accuracy, above).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1044,7 +1087,8 @@ run) placed 24 copies in one row,
 abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty views
 alone, with registers of its own under each copy, and routed it to fill.
 Every unit port met setup and hold at SS and FF in the functional mode, and
-the router's timing and OpenSTA's agreed within 0.13 ps at every port. The
+the router's timing and OpenSTA's agreed within 0.06 ps at every port in
+the release run. The
 kit's DRC deck found nothing at the seam of two copies that one copy alone
 lacks. These were not measured:
 

@@ -207,3 +207,39 @@ record of its own beside this table.
      - 0
      - 0
      - 60,424 die, 123.984 x 487.350
+   * - :doc:`views-3`
+     - msu_tile views on the layouts of ``3ccc952``
+     - boundary check with the feed-through arcs set, 0 of 8,099 ports over 10 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`release-4`, first attempt
+     - msu_tile and msu
+     - clean build, both full sign-off PASS, floorplan check's scan trace stopped at an inverter pair
+     - +2.0, +3.7
+     - 0
+     - +2.0, +0.2
+     - 0
+     - 0
+     - 3,015 and 60,424 die
+   * - :doc:`release-4`
+     - msu_tile
+     - clean build, full sign-off, PASS
+     - +2.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`release-4`
+     - msu
+     - clean build, full sign-off, PASS
+     - +3.7
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
