@@ -416,7 +416,13 @@ The unit's layout breaks the manual in these places:
   the hand-off GDS of the release run's first attempt, equal file for file to
   the release run's, ``runs/release-4.rst``; 44 minutes) the
   deck marks no ``V2.M3.AUX.2`` (2,089 in release 1.1); the table below gives
-  the tile's count by rule. The release 1.2 unit was not counted.
+  the tile's count by rule. The release 1.2 unit (the same run's hand-off
+  GDS, 120 minutes) shows 351,427 markers in 14 rules, 280,672 in its tiles
+  and 70,755 in the top, against 393,057 in 13 in release 1.1: no
+  ``V2.M3.AUX.2``, ``V5.M6.AUX.2`` 9,761 in the top (6,513), and 77
+  ``GATE.S.1`` and one ``GATE.ACTIVE.S.4`` in the top that release 1.1 did
+  not show. Those 78 were not analysed; sign-off's DRC of the same layout
+  passes.
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut

@@ -158,9 +158,10 @@ Open items
   tile's V4 on its M5 straps, the unit's V5 to V7) and the router's M4 and
   M5 line ends, against the ASAP7 design rule manual, and marks rules that
   stock blocks break too: 17,542 places in 10 rules on the release 1.2 tile
-  (19,874 in 11 on release 1.1's), none of them ``V2.M3.AUX.2`` any more. The
-  release 1.2 unit was not counted (the integration guide, DRC with the kit's
-  deck).
+  (19,874 in 11 on release 1.1's), none of them ``V2.M3.AUX.2`` any more,
+  and 351,427 in 14 rules on the unit (393,057 in 13). The unit's top shows
+  77 ``GATE.S.1`` and one ``GATE.ACTIVE.S.4`` that release 1.1 did not, which
+  were not analysed (the integration guide, DRC with the kit's deck).
 - Not measured at the chip level: IR drop from real feed points, DRC and LVS
   of a whole chip, orientations other than R0, the shift and capture modes
   at the chip level, and crosstalk. The integration guide lists them.

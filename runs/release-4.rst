@@ -166,7 +166,9 @@ Not checked
 
 - The kit's DRC deck counted the tile of this release on the first attempt's
   hand-off GDS, equal file for file to this run's (17,542 markers in 10
-  rules, no ``V2.M3.AUX.2``; the integration guide, DRC with the kit's deck),
-  but not the unit.
+  rules, no ``V2.M3.AUX.2``) and the unit (351,427 in 14 rules; the
+  integration guide, DRC with the kit's deck). The unit's top shows 77
+  ``GATE.S.1`` and one ``GATE.ACTIVE.S.4`` that release 1.1 did not; they
+  were not analysed.
 - Crosstalk, the TT corner at the chip level and the test modes at the chip
   level, as in release 1.1.
