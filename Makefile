@@ -245,3 +245,6 @@ build/$(1)/endpoints/done: build/$(1)/12_finish.odb build/$(1)/final.spef flow/e
 endef
 $(eval $(call level_endpoints,msu_tile))
 $(eval $(call level_endpoints,msu))
+
+# Release 1.3: the power ECO on release 1.2's layouts
+include eco_levels.mk
