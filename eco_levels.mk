@@ -149,3 +149,46 @@ $(UNIT_ECO)/msu_%.lib: $(UNIT_ECO)/msu_%.raw.lib $(UNIT_ECO)/port_checks_%.tsv s
 	  --drives $(UNIT_ECO)/port_drives_$*.tsv --driver $(UNIT_DRIVER) --driver-lib $(call driver_lib,LVT,$*) \
 	  --power $(ECO_VIEW_POWER) --corner $* --out $@ --report $(UNIT_ECO)/view_shifts_$*.tsv
 
+# Sign-off of the ECO'd levels, against the netlists synthesized from the patched RTL. Each run is
+# named by its configuration's file, as build/signoff/msu_tile_eco and build/signoff/msu_eco.
+.PHONY: eco-signoff-tile eco-signoff-unit eco-target-links eco-view-power-table
+
+eco-signoff-tile: eco-synth
+	signoff run signoff/msu_tile_eco.toml -j $(SIGNOFF_JOBS)
+
+eco-signoff-unit: eco-synth
+	signoff run signoff/msu_eco.toml -j $(SIGNOFF_JOBS)
+
+# The project's own targets and checks on the ECO'd levels, each the release 1.2 target of the same
+# name run on the ECO'd folders, with results in build/targets_eco. A miss that stays open is listed
+# in signoff/pending under the target's name here (eco-flat-timing, for example).
+ECO_TARGETS_DIR = build/targets_eco
+ECO_CHECKS = targets scan-flush scan-flush-fails floorplan-check floorplan-check-fails timing-agreement \
+  timing-agreement-fails power-breakdown power-breakdown-fails
+ECO_TARGET_VARIABLES = TARGETS_DIR=$(ECO_TARGETS_DIR) TARGET_SIGNOFF=$(ECO_TARGETS_DIR)/signoff \
+  TARGET_TILE=$(TILE_ECO) TARGET_UNIT=$(UNIT_ECO) STAGE_DATABASES=$(ECO_TARGETS_DIR)/stages \
+  SCAN_TILE_NETLIST=$(TILE_ECO)/12_finish.v SCAN_UNIT_NETLIST=$(UNIT_ECO)/12_finish.v \
+  SHIFT_POWER_DIR=$(ECO_TARGETS_DIR)/shift_power SHIFT_ACTIVITY=$(ECO_TARGETS_DIR)/shift_power/shift.saif \
+  FLOORPLAN_FAILS=$(ECO_TARGETS_DIR)/floorplan_fails PENDING_PREFIX=eco-
+
+.PHONY: $(addprefix eco-,$(ECO_CHECKS))
+$(addprefix eco-,$(ECO_CHECKS)): eco-%: eco-target-links
+	$(MAKE) --no-print-directory $* $(ECO_TARGET_VARIABLES)
+
+# Link the ECO'd sign-off runs and stage databases under release 1.2's level names, which the power
+# scripts look for. The stage lists take the release 1.2 databases up to recovery and the ECO'd
+# ones after it, so that the cells of both ECO stages count under 11_eco.
+eco-target-links:
+	@mkdir -p $(ECO_TARGETS_DIR)/signoff $(ECO_TARGETS_DIR)/stages/msu_tile $(ECO_TARGETS_DIR)/stages/msu
+	@ln -sfn $(CURDIR)/build/signoff/msu_tile_eco $(ECO_TARGETS_DIR)/signoff/msu_tile
+	@ln -sfn $(CURDIR)/build/signoff/msu_eco $(ECO_TARGETS_DIR)/signoff/msu
+	@for stage in $(POWER_STAGES); do \
+	  case $$stage in 11_eco|12_finish) tile=$(TILE_ECO); unit=$(UNIT_ECO) ;; *) tile=build/msu_tile; unit=build/msu ;; esac; \
+	  ln -sf $(CURDIR)/$$tile/$$stage.odb $(ECO_TARGETS_DIR)/stages/msu_tile/$$stage.odb; \
+	  ln -sf $(CURDIR)/$$unit/$$stage.odb $(ECO_TARGETS_DIR)/stages/msu/$$stage.odb; \
+	done
+
+# Write the ECO'd views' power table from the ECO'd sign-off runs, as in
+#   make eco-view-power-table LAYOUT_COMMITS="msu_tile=COMMIT msu=COMMIT"
+eco-view-power-table: eco-target-links
+	$(MAKE) --no-print-directory view-power-table $(ECO_TARGET_VARIABLES) VIEW_POWER_TABLE=flow/view_power_eco.tsv

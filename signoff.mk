@@ -2,7 +2,7 @@
 
 TARGETS_DIR ?= build/targets
 TARGET_SIGNOFF ?= build/signoff
-TARGET_VIEWS ?= build/msu_tile
+TARGET_VIEWS ?= $(TARGET_TILE)
 TARGET_STA = sta -no_init -threads 4 -exit
 TILE_FINAL = $(TARGET_SIGNOFF)/msu_tile/layout/final.v
 UNIT_FINAL = $(TARGET_SIGNOFF)/msu/layout/final.v
@@ -14,17 +14,25 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: unit-views-slack unit-views-slack-fails wire-guard-fails view-power view-power-fails view-power-table
 .PHONY: shift-power shift-power-fails timing-agreement timing-agreement-fails power-breakdown power-breakdown-fails
 
-# Rebuild both levels, sign them off, then run every check of the project's own.
+# Rebuild release 1.2's levels, sign them off, then run every check of the project's own. Then build
+# the ECO'd levels of release 1.3 and do the same on them, unless they fail to build.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
 SIGNOFF_STEPS = signoff-tile signoff-unit targets reset-x reset-x-fails scan-flush scan-flush-fails \
   floorplan-check floorplan-check-fails
+ECO_SIGNOFF_STEPS = eco-signoff-tile eco-signoff-unit eco-targets eco-scan-flush eco-scan-flush-fails \
+  eco-floorplan-check eco-floorplan-check-fails
+signoff_steps = for step in $(1); do echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done
+
 signoff:
 	$(MAKE) --no-print-directory routed
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(call signoff_steps,$(SIGNOFF_STEPS)); \
+	echo "signoff: eco-routed"; \
+	if $(MAKE) --no-print-directory eco-routed; then \
+	  $(call signoff_steps,$(ECO_SIGNOFF_STEPS)); \
+	else \
+	  failed="$$failed eco-routed"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -36,7 +44,8 @@ signoff-unit:
 
 # The five targets and their failing cases, on the last sign-off run of each level, and the unit's
 # power in scan shift on the finished netlists. A miss that signoff/pending lists under the step's
-# own name is reported and does not fail the run.
+# own name, after PENDING_PREFIX, is reported and does not fail the run.
+PENDING_PREFIX ?=
 targets:
 	@failed=""; listed=""; \
 	for step in flat-timing flat-timing-fails boundary-slack boundary-slack-fails unit-views-slack unit-views-slack-fails \
@@ -44,7 +53,7 @@ targets:
 	  clock-tree clock-tree-fails ir-drop ir-drop-fails view-power view-power-fails shift-power shift-power-fails \
 	  timing-agreement timing-agreement-fails; do \
 	  if ! $(MAKE) --no-print-directory $$step; then \
-	    if grep -q "^$$step[[:space:]]" signoff/pending; then listed="$$listed $$step"; else failed="$$failed $$step"; fi; \
+	    if grep -q "^$(PENDING_PREFIX)$$step[[:space:]]" signoff/pending; then listed="$$listed $$step"; else failed="$$failed $$step"; fi; \
 	  fi; \
 	done; \
 	if [ -n "$$listed" ]; then echo "targets: not met, listed in signoff/pending:$$listed"; fi; \
@@ -113,9 +122,9 @@ $(TARGETS_DIR)/unit_flat_%/summary.tsv: $(TILE_FINAL) $(UNIT_FINAL) $(TARGET_SIG
 	  $(TARGET_STA) scripts/unit_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@grep "^unit_timing: wrote" $(@D).log
 
-$(TARGETS_DIR)/unit_view_%/summary.tsv: build/msu/msu_%.lib $(UNIT_CHIP)
+$(TARGETS_DIR)/unit_view_%/summary.tsv: $(TARGET_UNIT)/msu_%.lib $(UNIT_CHIP)
 	@mkdir -p $(@D)
-	CORNER=$* OUT=$(@D) UNIT_VIEW=liberty UNIT_LIB=build/msu/msu_$*.lib \
+	CORNER=$* OUT=$(@D) UNIT_VIEW=liberty UNIT_LIB=$(TARGET_UNIT)/msu_$*.lib \
 	  $(TARGET_STA) scripts/unit_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@grep "^unit_timing: wrote" $(@D).log
 
@@ -133,11 +142,11 @@ unit-views-slack-fails: $(TARGETS_DIR)/unit_view_SS/summary.tsv $(TARGETS_DIR)/u
 	@echo "unit-views-slack-fails: the check failed on the moved port, as it must"
 
 # The wire guard of the flat sessions must fail on a tile net whose file gives twice its wire
-wire-guard-fails: build/msu_tile/12_finish.v build/msu_tile/final.spef scripts/wire_guard.tcl scripts/wire_guard_case.tcl
+wire-guard-fails: $(TARGET_TILE)/12_finish.v $(TARGET_TILE)/final.spef scripts/wire_guard.tcl scripts/wire_guard_case.tcl
 	mkdir -p $(TARGETS_DIR)/doctored
 	awk '$$2 == "clknet_0_clk" && !id { id = $$1 } $$1 == "*D_NET" && $$2 == id { $$3 = $$3 * 2 } 1' \
-	  build/msu_tile/final.spef > $(TARGETS_DIR)/doctored/msu_tile_doubled.spef
-	NETLIST=build/msu_tile/12_finish.v SPEF=build/msu_tile/final.spef DOUBLED=$(TARGETS_DIR)/doctored/msu_tile_doubled.spef \
+	  $(TARGET_TILE)/final.spef > $(TARGETS_DIR)/doctored/msu_tile_doubled.spef
+	NETLIST=$(TARGET_TILE)/12_finish.v SPEF=$(TARGET_TILE)/final.spef DOUBLED=$(TARGETS_DIR)/doctored/msu_tile_doubled.spef \
 	  $(TARGET_STA) scripts/wire_guard_case.tcl > $(TARGETS_DIR)/wire_guard_case.log 2>&1 || { tail -5 $(TARGETS_DIR)/wire_guard_case.log; exit 1; }
 	@grep "^wire_guard" $(TARGETS_DIR)/wire_guard_case.log
 
@@ -190,7 +199,7 @@ $(TARGETS_DIR)/unit_power/summary.tsv: $(TILE_FINAL) $(UNIT_FINAL) $(POWER_RUNS)
 	@grep "^unit_power: .* apart$$" $(@D).log
 
 # One unit on a chip at one corner, on the unit's view alone
-$(TARGETS_DIR)/view_power_%/power.tsv: build/msu/msu_%.lib scripts/view_power.tcl tests/cases/views/one_unit.v
+$(TARGETS_DIR)/view_power_%/power.tsv: $(TARGET_UNIT)/msu_%.lib scripts/view_power.tcl tests/cases/views/one_unit.v
 	@mkdir -p $(@D)
 	CORNER=$* UNIT_LIB=$< OUT=$@ $(TARGET_STA) scripts/view_power.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@grep "^view_power: .* dynamic" $(@D).log
@@ -201,11 +210,11 @@ view-power: $(VIEW_POWER_SESSIONS) $(TARGETS_DIR)/unit_power/summary.tsv
 	python3 scripts/check_view_power.py --summary $(TARGETS_DIR)/unit_power/summary.tsv $(addprefix --session ,$(VIEW_POWER_SESSIONS))
 
 # The check must fail on a copy of the TT view whose clock pin has lost its internal power
-view-power-fails: build/msu/msu_TT.lib $(TARGETS_DIR)/unit_power/summary.tsv scripts/view_power.tcl scripts/check_view_power.py
+view-power-fails: $(TARGET_UNIT)/msu_TT.lib $(TARGETS_DIR)/unit_power/summary.tsv scripts/view_power.tcl scripts/check_view_power.py
 	rm -rf $(TARGETS_DIR)/doctored/view_power_TT && mkdir -p $(TARGETS_DIR)/doctored/view_power_TT
 	awk '/^ *internal_power *\( *\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next } 1' \
-	  build/msu/msu_TT.lib > $(TARGETS_DIR)/doctored/msu_TT.lib
-	grep -q internal_power build/msu/msu_TT.lib
+	  $(TARGET_UNIT)/msu_TT.lib > $(TARGETS_DIR)/doctored/msu_TT.lib
+	grep -q internal_power $(TARGET_UNIT)/msu_TT.lib
 	! grep -q internal_power $(TARGETS_DIR)/doctored/msu_TT.lib
 	CORNER=TT UNIT_LIB=$(TARGETS_DIR)/doctored/msu_TT.lib OUT=$(TARGETS_DIR)/doctored/view_power_TT/power.tsv \
 	  $(TARGET_STA) scripts/view_power.tcl > $(TARGETS_DIR)/doctored/view_power_TT.log 2>&1 \
@@ -218,19 +227,20 @@ view-power-fails: build/msu/msu_TT.lib $(TARGETS_DIR)/unit_power/summary.tsv scr
 # Write the views' power table from the sign-off runs of both levels. The runs do not record the
 # commit of the layouts that they judged, so name them, as in
 #   make view-power-table LAYOUT_COMMITS="msu_tile=54ea56b msu=5c4ee2c"
+VIEW_POWER_TABLE ?= flow/view_power.tsv
 view-power-table:
 	@mkdir -p $(TARGETS_DIR)/view_power_table
 	python3 scripts/unit_power.py --signoff $(TARGET_SIGNOFF) --views $(TARGET_VIEWS) --out $(TARGETS_DIR)/view_power_table \
-	  $(addprefix --layout-commit ,$(LAYOUT_COMMITS)) --table flow/view_power.tsv
+	  $(addprefix --layout-commit ,$(LAYOUT_COMMITS)) --table $(VIEW_POWER_TABLE)
 # Unit power in scan shift, flat at each corner, with the activity of a simulated shift through
 # every chain of the same netlists
-SHIFT_POWER_DIR = build/integration/shift_power
+SHIFT_POWER_DIR ?= build/integration/shift_power
 SHIFT_POWER_CORNERS = SS TT FF
 SHIFT_SESSION = TILE_NETLIST=$(SCAN_TILE_NETLIST) UNIT_NETLIST=$(SCAN_UNIT_NETLIST) \
-  TILE_SPEF=build/msu_tile/final.spef UNIT_SPEF=build/msu/final.spef SCOPE=scan_flush_tb/dut LEAST_CYCLES=4996
+  TILE_SPEF=$(TARGET_TILE)/final.spef UNIT_SPEF=$(TARGET_UNIT)/final.spef SCOPE=scan_flush_tb/dut LEAST_CYCLES=4996
 
-$(SHIFT_POWER_DIR)/%/summary.tsv: $(SHIFT_ACTIVITY) $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) build/msu_tile/final.spef \
-  build/msu/final.spef scripts/shift_power.tcl constraints/msu_shift.sdc constraints/msu.sdc
+$(SHIFT_POWER_DIR)/%/summary.tsv: $(SHIFT_ACTIVITY) $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) $(TARGET_TILE)/final.spef \
+  $(TARGET_UNIT)/final.spef scripts/shift_power.tcl constraints/msu_shift.sdc constraints/msu.sdc
 	@mkdir -p $(@D)
 	CORNER=$* OUT=$(@D) ACTIVITY=$(SHIFT_ACTIVITY) $(SHIFT_SESSION) \
 	  $(TARGET_STA) scripts/shift_power.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
@@ -259,20 +269,20 @@ shift-power-fails: $(foreach corner,$(SHIFT_POWER_CORNERS),$(SHIFT_POWER_DIR)/$(
 # no credit for the source latency of axi_clk that launch and capture share, and reads them 17 to
 # 19 ps worse than sign-off at FF, with setup slack over 430 ps and hold slack over 20 ps, and up
 # to 31 ps worse at SS (hold of u_axi_slave.write_data[26]: 21.6 ps against 52.7 ps).
-timing-agreement: build/msu_tile/endpoints/done build/msu/endpoints/done
+timing-agreement: $(TARGET_TILE)/endpoints/done $(TARGET_UNIT)/endpoints/done
 	@mkdir -p $(TARGETS_DIR)
-	python3 scripts/compare_endpoints.py --flow build/msu_tile/endpoints --signoff $(TARGET_SIGNOFF)/msu_tile \
+	python3 scripts/compare_endpoints.py --flow $(TARGET_TILE)/endpoints --signoff $(TARGET_SIGNOFF)/msu_tile \
 	  --table $(TARGETS_DIR)/timing_agreement_msu_tile.tsv
-	python3 scripts/compare_endpoints.py --flow build/msu/endpoints --signoff $(TARGET_SIGNOFF)/msu \
+	python3 scripts/compare_endpoints.py --flow $(TARGET_UNIT)/endpoints --signoff $(TARGET_SIGNOFF)/msu \
 	  --skip-start 'SS:setup:s_axi_*' 'SS:hold:s_axi_*' 'FF:setup:s_axi_*' 'FF:hold:s_axi_*' \
 	  --table $(TARGETS_DIR)/timing_agreement_msu.tsv
 
 # The comparison must fail once one endpoint of the tile's flow reads 4 ps better than it is
-timing-agreement-fails: build/msu_tile/endpoints/done
+timing-agreement-fails: $(TARGET_TILE)/endpoints/done
 	rm -rf $(TARGETS_DIR)/doctored/endpoints && mkdir -p $(TARGETS_DIR)/doctored/endpoints
-	cp build/msu_tile/endpoints/*.rpt $(TARGETS_DIR)/doctored/endpoints/
+	cp $(TARGET_TILE)/endpoints/*.rpt $(TARGETS_DIR)/doctored/endpoints/
 	awk '!moved && $$NF == "(MET)" { $$(NF - 1) = sprintf("%.6f", $$(NF - 1) + 4); moved = 1 } 1' \
-	  build/msu_tile/endpoints/func_SS_max.rpt > $(TARGETS_DIR)/doctored/endpoints/func_SS_max.rpt
+	  $(TARGET_TILE)/endpoints/func_SS_max.rpt > $(TARGETS_DIR)/doctored/endpoints/func_SS_max.rpt
 	! python3 scripts/compare_endpoints.py --flow $(TARGETS_DIR)/doctored/endpoints --signoff $(TARGET_SIGNOFF)/msu_tile \
 	  > $(TARGETS_DIR)/doctored/endpoints.log
 	grep "^compare_endpoints: FAIL func SS setup: +[3-5]\." $(TARGETS_DIR)/doctored/endpoints.log
@@ -280,15 +290,17 @@ timing-agreement-fails: build/msu_tile/endpoints/done
 
 # Instances of every stage database of both levels, one router session at a time
 STAGE_CELLS_DIR = $(TARGETS_DIR)/stage_cells
+STAGE_DATABASES ?= build
 POWER_STAGES = 1_floorplan 2_pins 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_place 8_cts 9_repair \
   10_global_route 11_route 11_recover 11_eco 12_finish
 STAGE_LISTS = $(foreach level,msu_tile msu,$(foreach stage,$(POWER_STAGES),$(STAGE_CELLS_DIR)/$(level)/$(stage).tsv))
 
-$(STAGE_LISTS) &: $(foreach level,msu_tile msu,$(foreach stage,$(POWER_STAGES),build/$(level)/$(stage).odb)) scripts/stage_cells.tcl
+$(STAGE_LISTS) &: $(foreach level,msu_tile msu,$(foreach stage,$(POWER_STAGES),$(STAGE_DATABASES)/$(level)/$(stage).odb)) \
+  scripts/stage_cells.tcl
 	@for level in msu_tile msu; do \
 	  mkdir -p $(STAGE_CELLS_DIR)/$$level; \
 	  for stage in $(POWER_STAGES); do \
-	    DATABASE=build/$$level/$$stage.odb OUT=$(STAGE_CELLS_DIR)/$$level/$$stage.tsv \
+	    DATABASE=$(STAGE_DATABASES)/$$level/$$stage.odb OUT=$(STAGE_CELLS_DIR)/$$level/$$stage.tsv \
 	      $(PNR) scripts/stage_cells.tcl > $(STAGE_CELLS_DIR)/$$level/$$stage.log 2>&1 \
 	      || { tail -5 $(STAGE_CELLS_DIR)/$$level/$$stage.log; exit 1; }; \
 	    grep "^stage_cells:" $(STAGE_CELLS_DIR)/$$level/$$stage.log; \

@@ -6,6 +6,11 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# Finished levels that the project's own checks read
+TARGET_TILE ?= build/msu_tile
+TARGET_UNIT ?= build/msu
+FLOORPLAN_FAILS ?= build/floorplan_fails
+
 .PHONY: test function early routed-checks floorplan-check floorplan-check-fails
 
 # Everything that CI runs, in the order that fails soonest
@@ -34,27 +39,28 @@ routed-checks: build/msu_tile/msu_tile.gds build/msu/msu.gds
 	done
 
 # Floorplan and scan targets: utilization as placed, the rest on the finished layouts
-floorplan-check: build/msu_tile/7_place.def build/msu_tile/12_finish.def build/msu/12_finish.def build/msu_tile/msu_tile.lef
+floorplan-check: build/msu_tile/7_place.def $(TARGET_TILE)/12_finish.def $(TARGET_UNIT)/12_finish.def \
+  $(TARGET_TILE)/msu_tile.lef
 	python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
 	  --lef $(TILE_LEFS) --utilization 72 --utilization-tolerance 5 --aspect 4 6 --pin-layer M5 --chains 8 \
 	  --settings flow/msu_tile.tcl --top-layer M6
-	python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/12_finish.def \
+	python3 scripts/check_floorplan.py --level msu_tile --def $(TARGET_TILE)/12_finish.def \
 	  --lef $(TILE_LEFS) --aspect 4 6 --pin-layer M5 --chains 8 \
 	  --settings flow/msu_tile.tcl --top-layer M6
-	python3 scripts/check_floorplan.py --level msu --def build/msu/12_finish.def \
-	  --lef $(TILE_LEFS) build/msu_tile/msu_tile.lef --most-height-over-width 6 --tiles 16 --most-channel 10 \
+	python3 scripts/check_floorplan.py --level msu --def $(TARGET_UNIT)/12_finish.def \
+	  --lef $(TILE_LEFS) $(TARGET_TILE)/msu_tile.lef --most-height-over-width 6 --tiles 16 --most-channel 10 \
 	  --settings flow/msu.tcl --top-layer M7
 
 # The floorplan check must fail on a layout that misses its targets, and on a finished tile in which
 # a scan path through a pair of inverters carries the complement
-floorplan-check-fails: build/msu_tile/7_place.def build/msu_tile/12_finish.def tests/floorplan/break_pair.py
+floorplan-check-fails: build/msu_tile/7_place.def $(TARGET_TILE)/12_finish.def tests/floorplan/break_pair.py
 	! python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
 	  --lef $(TILE_LEFS) --utilization 60 --aspect 1 2 --pin-layer M4 --chains 9 \
 	  --settings flow/msu_tile.tcl --top-layer M5
-	mkdir -p build/floorplan_fails
-	python3 tests/floorplan/break_pair.py --def build/msu_tile/12_finish.def --out build/floorplan_fails/odd_pair.def
-	! python3 scripts/check_floorplan.py --level msu_tile --def build/floorplan_fails/odd_pair.def \
+	mkdir -p $(FLOORPLAN_FAILS)
+	python3 tests/floorplan/break_pair.py --def $(TARGET_TILE)/12_finish.def --out $(FLOORPLAN_FAILS)/odd_pair.def
+	! python3 scripts/check_floorplan.py --level msu_tile --def $(FLOORPLAN_FAILS)/odd_pair.def \
 	  --lef $(TILE_LEFS) --aspect 4 6 --pin-layer M5 --chains 8 --settings flow/msu_tile.tcl --top-layer M6 \
-	  > build/floorplan_fails/odd_pair.log
-	grep "^check_floorplan: FAIL 7 of 8 chains run from scan_in to scan_out" build/floorplan_fails/odd_pair.log
+	  > $(FLOORPLAN_FAILS)/odd_pair.log
+	grep "^check_floorplan: FAIL 7 of 8 chains run from scan_in to scan_out" $(FLOORPLAN_FAILS)/odd_pair.log
 	@echo "floorplan-check-fails: the check failed on wrong targets and on the odd inverter pair, as it must"
