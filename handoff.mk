@@ -1,6 +1,18 @@
 # Hand-off to the chip team
 
+# Release 1.3 is handed off from the ECO'd levels. Release 1.2 can be handed off again, from its own
+# levels into a folder of its own, with make handoff HANDOFF_RELEASE=1.2.
+HANDOFF_RELEASE ?= 1.3
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF = build/handoff_1.2
+HANDOFF_FROM_msu_tile = build/msu_tile
+HANDOFF_FROM_msu = build/msu
+else
 HANDOFF = build/handoff
+HANDOFF_FROM_msu_tile = build/msu_tile_eco
+HANDOFF_FROM_msu = build/msu_eco
+endif
+
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LEVELS = msu_tile msu
 HANDOFF_MODES = func shift capture
@@ -17,50 +29,48 @@ UNIT_HANDOFF_VIEWS = $(HANDOFF)/msu/msu.lef $(foreach corner,$(HANDOFF_CORNERS),
 .PHONY: handoff handoff-check handoff-fails
 
 handoff: $(HANDOFF_FILES) handoff-check handoff-fails
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)/msu_tile and $(HANDOFF)/msu"
+	@echo "handoff: release $(HANDOFF_RELEASE), $(words $(HANDOFF_FILES)) files in $(HANDOFF)/msu_tile and $(HANDOFF)/msu"
 
-# Layout, abstract and timing views as built
-HANDOFF_COPIES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).gds $(level).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)))
-
-$(HANDOFF_COPIES): $(HANDOFF)/%: build/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Netlists, parasitics and constraints of one level: $(call handoff_level,LEVEL,BLOCK_VIEWS,BLOCK_LEFS)
+# Views, netlists, parasitics and constraints of one level: $(call handoff_level,LEVEL,BLOCK_VIEWS,BLOCK_LEFS)
 define handoff_level
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/12_finish.v
+$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)): \
+  $(HANDOFF)/$(1)/%: $(HANDOFF_FROM_$(1))/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).spef: build/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM_$(1))/12_finish.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).physical.v: build/$(1)/12_finish.def scripts/handoff_physical.tcl $(3)
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_FROM_$(1))/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).physical.v: $(HANDOFF_FROM_$(1))/12_finish.def scripts/handoff_physical.tcl $(3)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	DEF=$$< OUT=$$@ MACRO_LEFS="$(3)" $(HANDOFF_OPENROAD) scripts/handoff_physical.tcl > $(HANDOFF_WORK)/$(1)/physical.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/physical.log; rm -f $$@; exit 1; }
 	@grep "^handoff_physical:" $(HANDOFF_WORK)/$(1)/physical.log | tail -1
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(mode).pins): $(HANDOFF_WORK)/$(1)/%.pins: \
-  build/$(1)/12_finish.v build/$(1)/final.spef constraints/$(1).sdc constraints/$(1)_%.sdc scripts/handoff_pins.tcl \
-  $(SDC_HELPER) $(2)
+  $(HANDOFF_FROM_$(1))/12_finish.v $(HANDOFF_FROM_$(1))/final.spef constraints/$(1).sdc constraints/$(1)_%.sdc \
+  scripts/handoff_pins.tcl $(SDC_HELPER) $(2)
 	@mkdir -p $$(@D)
-	DESIGN=$(1) SDC=constraints/$(1)_$$*.sdc OUT=$$@ NETLIST=build/$(1)/12_finish.v SPEF=build/$(1)/final.spef \
-	  BLOCK_VIEWS="$(2)" $(HANDOFF_STA) scripts/handoff_pins.tcl > $(HANDOFF_WORK)/$(1)/$$*.pins.log 2>&1 \
+	DESIGN=$(1) SDC=constraints/$(1)_$$*.sdc OUT=$$@ NETLIST=$(HANDOFF_FROM_$(1))/12_finish.v \
+	  SPEF=$(HANDOFF_FROM_$(1))/final.spef BLOCK_VIEWS="$(2)" \
+	  $(HANDOFF_STA) scripts/handoff_pins.tcl > $(HANDOFF_WORK)/$(1)/$$*.pins.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/$$*.pins.log; exit 1; }
 	@grep "^handoff_pins: .* at " $(HANDOFF_WORK)/$(1)/$$*.pins.log
 
 # Write each mode's file beside its final name, and move it there once a fresh session reads it cleanly
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
   $(HANDOFF_WORK)/$(1)/%.pins constraints/$(1).sdc constraints/$(1)_%.sdc scripts/handoff_sdc.tcl \
-  scripts/read_handoff_sdc.tcl build/$(1)/12_finish.v $(2)
+  scripts/read_handoff_sdc.tcl $(HANDOFF_FROM_$(1))/12_finish.v $(2)
 	@mkdir -p $$(@D)
 	MODE_SDC=constraints/$(1)_$$*.sdc PINS=$$< OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.sdc HELPER=$(SDC_HELPER) \
 	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*.sdc.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/$$*.sdc.log; exit 1; }
-	DESIGN=$(1) SDC=$(HANDOFF_WORK)/$(1)/$(1)_$$*.sdc NETLIST=build/$(1)/12_finish.v BLOCK_VIEWS="$(2)" \
+	DESIGN=$(1) SDC=$(HANDOFF_WORK)/$(1)/$(1)_$$*.sdc NETLIST=$(HANDOFF_FROM_$(1))/12_finish.v BLOCK_VIEWS="$(2)" \
 	  $(HANDOFF_STA) scripts/read_handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*.read.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/$$*.read.log; exit 1; }
 	@grep "^read_handoff_sdc: clocks" $(HANDOFF_WORK)/$(1)/$$*.read.log
@@ -97,7 +107,8 @@ handoff-fails: $(UNIT_HANDOFF_VIEWS) $(HANDOFF)/msu/msu_func.sdc scripts/check_h
 	grep "^handoff_sdc: FAIL no written reason" $(HANDOFF)/broken/bare_exception.log
 	sed 's/-reference_pin \[get_pins {/&missing_/' $(HANDOFF)/msu/msu_func.sdc > $(HANDOFF)/broken/msu_func.sdc
 	grep -q missing_ $(HANDOFF)/broken/msu_func.sdc
-	! DESIGN=msu SDC=$(HANDOFF)/broken/msu_func.sdc NETLIST=build/msu/12_finish.v BLOCK_VIEWS=$(HANDOFF)/msu_tile/msu_tile_SS.lib \
+	! DESIGN=msu SDC=$(HANDOFF)/broken/msu_func.sdc NETLIST=$(HANDOFF_FROM_msu)/12_finish.v \
+	  BLOCK_VIEWS=$(HANDOFF)/msu_tile/msu_tile_SS.lib \
 	  $(HANDOFF_STA) scripts/read_handoff_sdc.tcl > $(HANDOFF)/broken/read_msu_func.log 2>&1
 	grep "^read_handoff_sdc: FAIL" $(HANDOFF)/broken/read_msu_func.log
 	@echo "handoff-fails: the check, the writer and the reading session failed on the broken inputs, as they must"
