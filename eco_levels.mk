@@ -33,7 +33,7 @@ TILE_ECO_START = START=build/msu_tile/11_eco.odb SPEF=build/msu_tile/final.spef
 
 $(TILE_ECO)/11_eco.odb: build/msu_tile/11_eco.odb build/msu_tile/final.spef flow/tile_power_eco.tcl $(FLOW_RECOVER_msu_tile)
 	@mkdir -p $(@D)
-	$(call timed,msu_tile_eco,$(call pnr_run_at,msu_tile,$(TILE_ECO),tile_power_eco,11_eco,$(TILE_ECO_START)),11_eco)
+	$(call timed,$(notdir $(TILE_ECO)),$(call pnr_run_at,msu_tile,$(TILE_ECO),tile_power_eco,11_eco,$(TILE_ECO_START)),11_eco)
 
 # Unit ECO on the routed release 1.2 unit, timed on the ECO'd tile's views. The stage's command and
 # scripts are its own to set, as in
@@ -44,7 +44,7 @@ UNIT_ECO_RUN ?= $(call pnr_run_at,msu,$(UNIT_ECO),unit_power_eco,11_eco,START=bu
 
 $(UNIT_ECO)/11_eco.odb: build/msu/11_eco.odb build/msu/final.spef $(TILE_ECO_VIEWS) $(UNIT_ECO_SCRIPTS) $(FLOW_RECOVER_msu)
 	@mkdir -p $(@D)
-	$(call timed,msu_eco,$(UNIT_ECO_RUN),11_eco)
+	$(call timed,$(notdir $(UNIT_ECO)),$(UNIT_ECO_RUN),11_eco)
 
 # Fill, final files, parasitics, GDS and endpoint slack of an ECO'd level, as for release 1.2:
 # $(call eco_level,LEVEL,FOLDER,VARIABLES,MACRO_LEFS,BLOCK_GDS,PREREQUISITES)
