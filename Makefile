@@ -11,6 +11,8 @@ include test.mk
 include signoff.mk
 include handoff.mk
 include integration.mk
+include eco.mk
+include tools/eco.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
