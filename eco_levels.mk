@@ -31,20 +31,22 @@ eco-gds: $(TILE_ECO)/msu_tile.gds $(UNIT_ECO)/msu.gds
 # Tile ECO on the routed release 1.2 tile and its final parasitics
 TILE_ECO_START = START=build/msu_tile/11_eco.odb SPEF=build/msu_tile/final.spef
 
-$(TILE_ECO)/11_eco.odb: build/msu_tile/11_eco.odb build/msu_tile/final.spef flow/tile_power_eco.tcl $(FLOW_RECOVER_msu_tile)
+$(TILE_ECO)/11_eco.odb: build/msu_tile/11_eco.odb build/msu_tile/final.spef flow/tile_power_eco.tcl flow/tile_power_eco.sh \
+  flow/extract.tcl $(FLOW_RECOVER_msu_tile)
 	@mkdir -p $(@D)
-	$(call timed,$(notdir $(TILE_ECO)),$(call pnr_run_at,msu_tile,$(TILE_ECO),tile_power_eco,11_eco,$(TILE_ECO_START)),11_eco)
+	$(call timed,$(notdir $(TILE_ECO)),PNR="$(PNR)" ROUTER_SETTINGS=$(PNR_SETTINGS) $(TILE_ECO_START) BUILD=$(TILE_ECO) \
+	  flow/tile_power_eco.sh > $(TILE_ECO)/11_eco.log,11_eco)
+	@grep "^tile_eco:\|short of the margins" $(TILE_ECO)/11_eco.log
 
-# Unit ECO on the routed release 1.2 unit, timed on the ECO'd tile's views. The stage's command and
-# scripts are its own to set, as in
-#   make eco-routed UNIT_ECO_RUN="..." UNIT_ECO_SCRIPTS="flow/unit_power_eco.tcl ..."
-UNIT_ECO_SCRIPTS ?= flow/unit_power_eco.tcl
-UNIT_ECO_RUN ?= $(call pnr_run_at,msu,$(UNIT_ECO),unit_power_eco,11_eco,START=build/msu/11_eco.odb \
-  SPEF=build/msu/final.spef $(TILE_ECO_FILES))
-
-$(UNIT_ECO)/11_eco.odb: build/msu/11_eco.odb build/msu/final.spef $(TILE_ECO_VIEWS) $(UNIT_ECO_SCRIPTS) $(FLOW_RECOVER_msu)
+# Unit ECO on the routed release 1.2 unit, timed on the ECO'd tile's views, round by round on
+# extracted wires
+$(UNIT_ECO)/11_eco.odb: build/msu/11_eco.odb build/msu/final.spef $(TILE_ECO_VIEWS) flow/unit_power_eco.tcl \
+  flow/unit_power_eco.sh flow/extract.tcl $(FLOW_RECOVER_msu)
 	@mkdir -p $(@D)
-	$(call timed,$(notdir $(UNIT_ECO)),$(UNIT_ECO_RUN),11_eco)
+	$(call timed,$(notdir $(UNIT_ECO)),PNR="$(PNR)" ROUTER_SETTINGS=$(PNR_SETTINGS) START=build/msu/11_eco.odb \
+	  SPEF=build/msu/final.spef TILE_LEF=$(TILE_ECO)/msu_tile.lef TILE_VIEWS=$(TILE_ECO) BUILD=$(UNIT_ECO) \
+	  flow/unit_power_eco.sh > $(UNIT_ECO)/11_eco.log,11_eco)
+	@grep "^unit_eco: .*added" $(UNIT_ECO)/11_eco.log
 
 # Fill, final files, parasitics, GDS and endpoint slack of an ECO'd level, as for release 1.2:
 # $(call eco_level,LEVEL,FOLDER,VARIABLES,MACRO_LEFS,BLOCK_GDS,PREREQUISITES)
@@ -192,3 +194,35 @@ eco-target-links:
 #   make eco-view-power-table LAYOUT_COMMITS="msu_tile=COMMIT msu=COMMIT"
 eco-view-power-table: eco-target-links
 	$(MAKE) --no-print-directory view-power-table $(ECO_TARGET_VARIABLES) VIEW_POWER_TABLE=flow/view_power_eco.tsv
+
+# Table registers' clock arrival of the ECO'd tile against release 1.2's, at every corner
+TABLE_CLOCK = build/targets_eco/table_clock
+TABLE_CLOCK_RUN = sta -no_init -threads 4 -exit scripts/table_clock.tcl
+.PHONY: table-clock table-clock-fails
+
+$(TABLE_CLOCK)/before/%.tsv: build/msu_tile/12_finish.v build/msu_tile/final.spef scripts/table_clock.tcl constraints/msu_tile_func.sdc
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$@ NETLIST=$< SPEF=build/msu_tile/final.spef SDC=constraints/msu_tile_func.sdc \
+	  $(TABLE_CLOCK_RUN) > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+$(TABLE_CLOCK)/after/%.tsv: $(TILE_ECO)/12_finish.v $(TILE_ECO)/final.spef scripts/table_clock.tcl constraints/msu_tile_func.sdc
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$@ NETLIST=$< SPEF=$(TILE_ECO)/final.spef SDC=constraints/msu_tile_func.sdc \
+	  $(TABLE_CLOCK_RUN) > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+table-clock: $(foreach side,before after,$(foreach corner,SS TT FF,$(TABLE_CLOCK)/$(side)/$(corner).tsv))
+	python3 scripts/check_table_clock.py --before $(TABLE_CLOCK)/before --after $(TABLE_CLOCK)/after \
+	  --table $(TABLE_CLOCK)/table_clock.tsv
+
+# The check must fail on arrivals moved by 6 ps, and on a file that lost its header
+table-clock-fails: $(foreach corner,SS TT FF,$(TABLE_CLOCK)/before/$(corner).tsv)
+	rm -rf $(TABLE_CLOCK)/doctored && mkdir -p $(TABLE_CLOCK)/doctored/late $(TABLE_CLOCK)/doctored/bare
+	for corner in SS TT FF; do \
+	  awk -F'\t' -v OFS='\t' 'NR > 1 && $$1 == "table" { $$3 += 6 } 1' $(TABLE_CLOCK)/before/$$corner.tsv \
+	    > $(TABLE_CLOCK)/doctored/late/$$corner.tsv; \
+	  tail -n +2 $(TABLE_CLOCK)/before/$$corner.tsv > $(TABLE_CLOCK)/doctored/bare/$$corner.tsv; \
+	done
+	python3 scripts/check_table_clock.py --before $(TABLE_CLOCK)/before --after $(TABLE_CLOCK)/before
+	! python3 scripts/check_table_clock.py --before $(TABLE_CLOCK)/before --after $(TABLE_CLOCK)/doctored/late
+	! python3 scripts/check_table_clock.py --before $(TABLE_CLOCK)/before --after $(TABLE_CLOCK)/doctored/bare
+	@echo "table-clock-fails: the check failed on the late arrivals and the broken file, as it must"

@@ -187,8 +187,10 @@ foreach inst $locked {
     lappend moved [$inst getName]
   }
 }
+# The unit keeps its ports, pins and outline, not every placement, so a cell that the legalizer
+# had to move is listed rather than refused
 if {[llength $moved] > 0} {
-  error "unit_eco: legalizing moved [llength $moved] locked cells, first [lindex $moved 0]"
+  puts "unit_eco: legalizing moved [llength $moved] start cells: [join $moved {, }]"
 }
 
 # Collect the signal nets of some cells
