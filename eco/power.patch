@@ -1,5 +1,5 @@
 Power ECO of release 1.3, a clock gate ahead of each slice's table entry gates
-and a hold on the inputs of each slice's conversion.
+and a hold on the accumulator inputs of the conversion in slices 1 and 2.
 
 The release 1.2 power breakdown at TT shows two wastes in every tile. The
 clock tree ahead of the gates draws 0.30 mW, most of it to reach the clock
@@ -12,11 +12,25 @@ slice_write for that slice, with scan_en as its test enable, and its 26 entry
 gates take the gated clock (table_clk). Every entry enable implies
 slice_write, so every table flop keeps its next-state function.
 
-The conversion's inputs (both accumulator rows, both overlaps and the fold
-index) are ANDed with convert_enable, a copy of the tile's registered convert
-bit for each slice. The value and the operand copy load the result only when
-that bit is set, so every register keeps its next-state function. The tile's
-convert_out reads 0 outside the conversion cycle.
+In slices 1 and 2 the conversion's accumulator rows and overlaps are ANDed
+with convert_enable, a copy of the tile's registered convert bit for each of
+the two slices. The value and the operand copy load the result only when that
+bit is set, so every register keeps its next-state function. Slice 0 and the
+fold index are not held, as given below, and every output of the tile keeps
+its release 1.2 function, convert_out included.
+
+Slice 0's low sum is the tile's convert_out. On that path (accumulator rows
+through the conversion to convert_out, 373 ps output budget, every cell
+already SLVT) the hold gate costs 34 ps at SS. Threshold swaps could not
+recover it within the leakage bound: 580 swaps raised the tile's leakage by
+18.8% and still left the path 3 ps short. Slice 0's enable is therefore tied
+to 1 in the tile.
+
+The fold index changes once a pass, so holding it saves little. In the
+synthesized tile the AND of each table entry with its fold bit is shared
+between the accumulate tree and the conversion (4 x 22 gates a slice), and a
+held fold index took 88 more gates a slice to split them. The conversion
+takes overflow[FINAL_FOLD_BITS-1:0] as in release 1.2.
 
 The top's coefficient-47 conversion draws 0.0011 mW at TT (logic_conversion
 of the top in the release 1.2 power breakdown), so it gets no hold.
@@ -36,13 +50,12 @@ patch -p1 -d build/eco.
    input  logic [COEFF_BITS-1:0]               operand_above,
    output logic [COEFF_BITS-1:0]               operand,
    input  logic [1:0][DIGIT-1:0]               acc_above,
-@@ -31,10 +33,15 @@
+@@ -31,10 +33,14 @@
    logic [1:0][DIGIT-1:0]               acc_next;
    logic [1:0][OVERLAP_BITS-1:0]        overlap_next;
  
 +  logic [1:0][DIGIT-1:0]               held_acc;
 +  logic [1:0][OVERLAP_BITS-1:0]        held_overlap;
-+  logic [FINAL_FOLD_BITS-1:0]          held_fold_index;
 +
    logic value_clk;
    logic operand_clk;
@@ -52,7 +65,7 @@ patch -p1 -d build/eco.
  
    // load the value from conversion or setup
    msu_clock_gate u_value_gate (
-@@ -109,13 +116,21 @@
+@@ -109,13 +115,21 @@
      overlap <= overlap_next;
    end
  
@@ -75,52 +88,54 @@ patch -p1 -d build/eco.
        .enable(entry_write[entry]),
        .test_enable(scan_en),
        .gated_clk(entry_clk)
-@@ -128,11 +143,18 @@
+@@ -128,10 +142,16 @@
      assign entries[entry] = entry_value;
    end
  
-+  // hold the conversion inputs at 0 between conversions
++  // hold the conversion's accumulator inputs at 0 between conversions
 +  assign held_acc[0] = acc[0] & {DIGIT{convert_enable}};
 +  assign held_acc[1] = acc[1] & {DIGIT{convert_enable}};
 +  assign held_overlap[0] = overlap[0] & {OVERLAP_BITS{convert_enable}};
 +  assign held_overlap[1] = overlap[1] & {OVERLAP_BITS{convert_enable}};
-+  assign held_fold_index = overflow[FINAL_FOLD_BITS-1:0] & {FINAL_FOLD_BITS{convert_enable}};
 +
    // convert into this coefficient, with the low part of the slice below
    msu_conversion u_conversion (
 -    .acc(acc),
 -    .overlap(overlap),
--    .fold_index(overflow[FINAL_FOLD_BITS-1:0]),
 +    .acc(held_acc),
 +    .overlap(held_overlap),
-+    .fold_index(held_fold_index),
+     .fold_index(overflow[FINAL_FOLD_BITS-1:0]),
      .entries(entries[FINAL_FOLD_BITS-1:0]),
      .low_below(convert_below),
-     .low(convert),
 --- a/rtl/msu_tile.sv
 +++ b/rtl/msu_tile.sv
-@@ -44,6 +44,8 @@
+@@ -44,6 +44,9 @@
  
    logic [SLICES-1:0]                    value_write;
    logic [SLICES-1:0][TABLE_ENTRIES-1:0] entry_write;
 +  logic [SLICES-1:0]                    table_write;
-+  logic [SLICES-1:0]                    convert_enable;
++  logic [SLICES-1:1]                    convert_enable;
++  logic [SLICES-1:0]                    slice_convert_enable;
  
    logic [SLICES-1:0][COEFF_BITS-1:0]          operand_above;
    logic [SLICES-1:0][COEFF_BITS-1:0]          operand;
-@@ -66,6 +68,11 @@
+@@ -66,6 +69,15 @@
      setup_q <= setup_in;
    end
  
-+  // copy the convert bit for the hold in each slice
++  // copy the convert bit for the hold in each held slice
 +  always_ff @(posedge clk) begin
-+    convert_enable <= {SLICES{control_in[CTRL_CONVERT]}};
++    convert_enable <= {(SLICES-1){control_in[CTRL_CONVERT]}};
 +  end
++
++  // Enable slice 0's conversion in every cycle. Its low sum drives convert_out, whose path has
++  // no room at SS for the hold gate.
++  assign slice_convert_enable = {convert_enable, 1'b1};
 +
    // load the overflow copy
    msu_clock_gate u_overflow_gate (
      .clk(clk),
-@@ -101,6 +108,7 @@
+@@ -101,6 +113,7 @@
    for (genvar s = 0; s < SLICES; s++) begin : select
      logic slice_write;
      assign slice_write = setup_local && setup_distance == DISTANCE_BITS'(SLICES - 1 - s);
@@ -128,13 +143,13 @@ patch -p1 -d build/eco.
      assign value_write[s] = slice_write && setup_target == TARGET_VALUE;
      for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : entry_select
        assign entry_write[s][entry] = slice_write && setup_target == TARGET_BITS'(entry);
-@@ -141,7 +149,9 @@
+@@ -141,7 +154,9 @@
        .overflow(overflow),
        .setup_data(setup_data),
        .value_write(value_write[s]),
 +      .table_write(table_write[s]),
        .entry_write(entry_write[s]),
-+      .convert_enable(convert_enable[s]),
++      .convert_enable(slice_convert_enable[s]),
        .operand_above(operand_above[s]),
        .operand(operand[s]),
        .acc_above(acc_above[s]),

@@ -1,7 +1,8 @@
-// Power intent check of the slices
+// Power intent check of the tiles
 package msu_power_intent_totals;
 
-  int unsigned slices;
+  int unsigned tiles;
+  int unsigned held_slices;
   int unsigned conversion_cycles;
   int unsigned branch_edges;
   int unsigned unknown_edges;
@@ -16,29 +17,24 @@ module msu_power_intent
   import msu_pkg::*;
   import msu_power_intent_totals::*;
 (
-  input logic                         clk,
-  input logic                         scan_en,
-  input logic                         table_write,
-  input logic                         table_clk,
-  input logic                         convert_enable,
-  input logic [1:0][DIGIT-1:0]        held_acc,
-  input logic [1:0][OVERLAP_BITS-1:0] held_overlap,
-  input logic [FINAL_FOLD_BITS-1:0]   held_fold_index
+  input logic              clk,
+  input logic              scan_en,
+  input logic              convert,
+  input logic [SLICES-1:0] table_write
 );
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int SHOWN_FAILURES = 10;
-  localparam int PROGRESS_CYCLES = 4800;
+  localparam int PROGRESS_CYCLES = 1600;
+  localparam int FIRST_HELD_SLICE = 1;
 
-  logic table_clk_before = 1'b0;
+  initial tiles++;
 
-  initial slices++;
-
-  // count conversion cycles, and see the hold in every other cycle
+  // count the tile's conversion cycles
   always @(posedge clk) begin
-    if ($sampled(convert_enable) === 1'b1) begin
+    if ($sampled(convert) === 1'b1) begin
       conversion_cycles++;
       if (conversion_cycles == 1) begin
         $display("power_intent: first conversion cycle at %0.1f ns", $realtime);
@@ -47,48 +43,69 @@ module msu_power_intent
         $display("power_intent: %0d conversion cycles and %0d branch edges seen at %0.1f ns",
                  conversion_cycles, branch_edges, $realtime);
       end
-    end else if ($sampled(convert_enable) === 1'b0) begin
-      if ($sampled(held_acc) !== '0 || $sampled(held_overlap) !== '0 || $sampled(held_fold_index) !== '0) begin
+    end
+  end
+
+  // Compare each held slice with the tile's registered convert bit, not with the slice's own
+  // enable, so that an enable tied in the tile is seen. Slice 0 is not held.
+  for (genvar s = FIRST_HELD_SLICE; s < SLICES; s++) begin : held
+    logic [1:0][DIGIT-1:0]        acc;
+    logic [1:0][OVERLAP_BITS-1:0] overlap;
+
+    assign acc = slice[s].u_slice.held_acc;
+    assign overlap = slice[s].u_slice.held_overlap;
+
+    initial held_slices++;
+
+    always @(posedge clk) begin
+      if ($sampled(convert) === 1'b0 && ($sampled(acc) !== '0 || $sampled(overlap) !== '0)) begin
         hold_failures++;
 
         // show known values only, since unknown ones repeat the power-up state
-        if (!$isunknown({$sampled(held_acc), $sampled(held_overlap), $sampled(held_fold_index)})
-            && ++shown_hold_failures <= SHOWN_FAILURES) begin
-          $error("power_intent: %m conversion input %h %h %h while convert_enable is 0 at %0.1f ns",
-                 $sampled(held_acc), $sampled(held_overlap), $sampled(held_fold_index), $realtime);
+        if (!$isunknown({$sampled(acc), $sampled(overlap)}) && ++shown_hold_failures <= SHOWN_FAILURES) begin
+          $error("power_intent: %m slice %0d conversion input %h %h while the convert bit is 0 at %0.1f ns",
+                 s, $sampled(acc), $sampled(overlap), $realtime);
         end
       end
     end
   end
 
-  // count rising edges of the table branch, each in a write or a shift
-  always @(table_clk) begin
-    if (table_clk === 1'b1 && table_clk_before === 1'b0) begin
-      branch_edges++;
-      if (branch_edges == 1) begin
-        $display("power_intent: first table branch edge at %0.1f ns", $realtime);
-      end
-      if ($isunknown({$sampled(table_write), $sampled(scan_en)})) begin
-        unknown_edges++;
-      end else if (!$sampled(table_write) && !$sampled(scan_en)) begin
-        branch_failures++;
-        if (branch_failures <= SHOWN_FAILURES) begin
-          $error("power_intent: %m table clock rose with table_write and scan_en 0 at %0.1f ns", $realtime);
+  // count rising edges of each slice's table branch, each in a write or a shift
+  for (genvar s = 0; s < SLICES; s++) begin : branch
+    logic table_clk;
+    logic table_clk_before = 1'b0;
+
+    assign table_clk = slice[s].u_slice.table_clk;
+
+    always @(table_clk) begin
+      if (table_clk === 1'b1 && table_clk_before === 1'b0) begin
+        branch_edges++;
+        if (branch_edges == 1) begin
+          $display("power_intent: first table branch edge at %0.1f ns", $realtime);
+        end
+        if ($isunknown({$sampled(table_write[s]), $sampled(scan_en)})) begin
+          unknown_edges++;
+        end else if (!$sampled(table_write[s]) && !$sampled(scan_en)) begin
+          branch_failures++;
+          if (branch_failures <= SHOWN_FAILURES) begin
+            $error("power_intent: %m slice %0d table clock rose with table_write and scan_en 0 at %0.1f ns",
+                   s, $realtime);
+          end
         end
       end
+      table_clk_before = table_clk;
     end
-    table_clk_before = table_clk;
   end
 
-  // report once for all slices, and fail where nothing was checked
+  // report once for all tiles, and fail where nothing was checked
   final begin
     if (!reported) begin
       reported = 1'b1;
-      $display("power_intent: %0d slices, %0d conversion cycles, %0d branch edges (%0d with the enables unknown)",
-               slices, conversion_cycles, branch_edges, unknown_edges);
+      $display("power_intent: %0d tiles, %0d held slices, %0d conversion cycles, %0d branch edges (%0d with the enables unknown)",
+               tiles, held_slices, conversion_cycles, branch_edges, unknown_edges);
       $display("power_intent: %0d hold failures, %0d branch failures", hold_failures, branch_failures);
-      if (conversion_cycles == 0 || branch_edges == 0) begin
-        $error("power_intent: FAIL, no conversion cycle or no branch edge was seen");
+      if (held_slices == 0 || conversion_cycles == 0 || branch_edges == 0) begin
+        $error("power_intent: FAIL, no held slice, conversion cycle or branch edge was seen");
       end else if (hold_failures != 0 || branch_failures != 0) begin
         $error("power_intent: FAIL");
       end else begin
@@ -99,13 +116,9 @@ module msu_power_intent
 
 endmodule
 
-bind msu_slice msu_power_intent u_power_intent (
+bind msu_tile msu_power_intent u_power_intent (
   .clk(clk),
-  .scan_en(scan_en),
-  .table_write(table_write),
-  .table_clk(table_clk),
-  .convert_enable(convert_enable),
-  .held_acc(held_acc),
-  .held_overlap(held_overlap),
-  .held_fold_index(held_fold_index)
+  .scan_en(scan_en_in),
+  .convert(control_q[CTRL_CONVERT]),
+  .table_write(table_write)
 );

@@ -1,7 +1,7 @@
-deliberate test bug: the branch gate and the conversion hold are enabled in every cycle
+deliberate test bug: every slice's branch gate and slice 1's hold are enabled in every cycle
 --- a/rtl/msu_slice.sv
 +++ b/rtl/msu_slice.sv
-@@ -119,7 +119,7 @@
+@@ -118,7 +118,7 @@
    // open the table's clock branch only for a write to this slice
    msu_clock_gate u_table_gate (
      .clk(clk),
@@ -10,20 +10,14 @@ deliberate test bug: the branch gate and the conversion hold are enabled in ever
      .test_enable(scan_en),
      .gated_clk(table_clk)
    );
-@@ -144,11 +144,11 @@
-   end
+--- a/rtl/msu_tile.sv
++++ b/rtl/msu_tile.sv
+@@ -76,7 +76,7 @@
  
-   // hold the conversion inputs at 0 between conversions
--  assign held_acc[0] = acc[0] & {DIGIT{convert_enable}};
--  assign held_acc[1] = acc[1] & {DIGIT{convert_enable}};
--  assign held_overlap[0] = overlap[0] & {OVERLAP_BITS{convert_enable}};
--  assign held_overlap[1] = overlap[1] & {OVERLAP_BITS{convert_enable}};
--  assign held_fold_index = overflow[FINAL_FOLD_BITS-1:0] & {FINAL_FOLD_BITS{convert_enable}};
-+  assign held_acc[0] = acc[0] & {DIGIT{1'b1}};
-+  assign held_acc[1] = acc[1] & {DIGIT{1'b1}};
-+  assign held_overlap[0] = overlap[0] & {OVERLAP_BITS{1'b1}};
-+  assign held_overlap[1] = overlap[1] & {OVERLAP_BITS{1'b1}};
-+  assign held_fold_index = overflow[FINAL_FOLD_BITS-1:0] & {FINAL_FOLD_BITS{1'b1}};
+   // Enable slice 0's conversion in every cycle. Its low sum drives convert_out, whose path has
+   // no room at SS for the hold gate.
+-  assign slice_convert_enable = {convert_enable, 1'b1};
++  assign slice_convert_enable = {convert_enable[SLICES-1:2], 1'b1, 1'b1};
  
-   // convert into this coefficient, with the low part of the slice below
-   msu_conversion u_conversion (
+   // load the overflow copy
+   msu_clock_gate u_overflow_gate (
