@@ -6,28 +6,25 @@ ECO_GOAL := $(.DEFAULT_GOAL)
 ECO_EQUIV_DIR := $(shell readlink -f build)/eco/equivalence
 ECO_EQUIV_JOB := tools/eco_equivalence.yaml
 ECO_GATES := tools/eco_gates.tcl
-ECO_CONVERT_WRAPPER := tests/cases/eco/msu_tile_convert.sv
 
 # Frozen RTL as written, patched RTL as generic gates, job and proof:
-# $(call eco_proof,NAME,TOP,FROZEN_SOURCES,PATCHED_SOURCES,REMOVED_PORTS,SCAN_ENABLE,BUDGET_S,PATCHED_COPY)
+# $(call eco_proof,NAME,TOP,FROZEN_SOURCES,PATCHED_SOURCES,SCAN_ENABLE,BUDGET_S,PATCHED_COPY)
 define eco_proof
-$(ECO_EQUIV_DIR)/$(1)/in/frozen.v: $(3)
+$(ECO_EQUIV_DIR)/$(1)/in/frozen.v: $(3) tools/eco.mk
 	@mkdir -p $$(@D)
-	gatesyn ref --top $(2) $$(addprefix --lib ,$$(EQUIV_LIBS)) $(addprefix --remove-port ,$(5)) \
+	gatesyn ref --top $(2) $$(addprefix --lib ,$$(EQUIV_LIBS)) \
 	  --findings $(ECO_EQUIV_DIR)/$(1)/findings.txt -o $$@ $(3) > $(ECO_EQUIV_DIR)/$(1)/frozen.log 2>&1 \
 	  || { tail -20 $(ECO_EQUIV_DIR)/$(1)/frozen.log; exit 1; }
 
-$(ECO_EQUIV_DIR)/$(1)/in/patched.gates.v: $(8) $(filter-out $(ECO_DIR)/%,$(4)) $(ECO_GATES) $(EQUIV_NETLIST)
+$(ECO_EQUIV_DIR)/$(1)/in/patched.gates.v: $(7) $(ECO_GATES) tools/eco.mk
 	@mkdir -p $$(@D)
-	gatesyn $(ECO_GATES) $(2) $(ECO_EQUIV_DIR)/$(1)/patched.gates.v $(4) > $(ECO_EQUIV_DIR)/$(1)/patched.log 2>&1 \
+	gatesyn $(ECO_GATES) $(2) $$@ $(4) > $(ECO_EQUIV_DIR)/$(1)/patched.log 2>&1 \
 	  || { tail -20 $(ECO_EQUIV_DIR)/$(1)/patched.log; exit 1; }
-	$(if $(5),python3 $(EQUIV_NETLIST) $(ECO_EQUIV_DIR)/$(1)/patched.gates.v $$@ $(addprefix --remove-port ,$(5)),\
-	  cp $(ECO_EQUIV_DIR)/$(1)/patched.gates.v $$@)
 
 $(ECO_EQUIV_DIR)/$(1)/job.yaml: $(ECO_EQUIV_JOB) tools/eco.mk
 	@mkdir -p $$(@D)
 	sed -e "s|@TOP@|$(2)|" -e "s|@LIBRARIES@|$$(call equiv_list,$$(EQUIV_LIBS))|" \
-	  -e "s|@CLOCKS@|$$(call equiv_list,$$(EQUIV_CLOCKS))|" -e "s|@SCAN_ENABLE@|$(6)|" -e "s|@BUDGET@|$(7)|" $$< > $$@
+	  -e "s|@CLOCKS@|$$(call equiv_list,$$(EQUIV_CLOCKS))|" -e "s|@SCAN_ENABLE@|$(5)|" -e "s|@BUDGET@|$(6)|" $$< > $$@
 
 $(ECO_EQUIV_DIR)/$(1)/done: $(ECO_EQUIV_DIR)/$(1)/in/frozen.v $(ECO_EQUIV_DIR)/$(1)/in/patched.gates.v $(ECO_EQUIV_DIR)/$(1)/job.yaml
 	@rm -f $$@ $(ECO_EQUIV_DIR)/$(1)/report.json $(ECO_EQUIV_DIR)/$(1)/eqcheck.log
@@ -40,14 +37,10 @@ ECO_TILE_FROZEN = $(SYNTH_TILE_RTL)
 ECO_UNIT_FROZEN = $(SYNTH_UNIT_RTL)
 ECO_LOST_BIT_RTL = $(patsubst $(ECO_DIR)/%,$(ECO_DIR)/cases/lost_bit/%,$(ECO_TILE_RTL))
 
-# Proofs that pass, then two that must find a difference: the tile with convert_out kept, and a
-# hold that drops an accumulator bit
-
-$(eval $(call eco_proof,tile,msu_tile,$(ECO_TILE_FROZEN),$(ECO_TILE_RTL),convert_out,scan_en_in,900,$(ECO_DIR)/rtl.done))
-$(eval $(call eco_proof,convert,msu_tile_convert,$(ECO_TILE_FROZEN) $(ECO_CONVERT_WRAPPER),$(ECO_TILE_RTL) $(ECO_CONVERT_WRAPPER),,scan_en_in,900,$(ECO_DIR)/rtl.done))
-$(eval $(call eco_proof,unit,msu,$(ECO_UNIT_FROZEN),$(ECO_UNIT_RTL),,scan_en,1800,$(ECO_DIR)/rtl.done))
-$(eval $(call eco_proof,convert-out,msu_tile,$(ECO_TILE_FROZEN),$(ECO_TILE_RTL),,scan_en_in,900,$(ECO_DIR)/rtl.done))
-$(eval $(call eco_proof,lost-bit,msu_tile,$(ECO_TILE_FROZEN),$(ECO_LOST_BIT_RTL),convert_out,scan_en_in,900,$(ECO_DIR)/cases/lost_bit/rtl.done))
+# Proofs that pass, then one that must find a difference, a hold that drops an accumulator bit
+$(eval $(call eco_proof,tile,msu_tile,$(ECO_TILE_FROZEN),$(ECO_TILE_RTL),scan_en_in,900,$(ECO_DIR)/rtl.done))
+$(eval $(call eco_proof,unit,msu,$(ECO_UNIT_FROZEN),$(ECO_UNIT_RTL),scan_en,1800,$(ECO_DIR)/rtl.done))
+$(eval $(call eco_proof,lost-bit,msu_tile,$(ECO_TILE_FROZEN),$(ECO_LOST_BIT_RTL),scan_en_in,900,$(ECO_DIR)/cases/lost_bit/rtl.done))
 
 # Points that the checker compared, from its report
 eco_points = python3 -c "import json, sys; report = json.load(open(sys.argv[1])); points = report['designs'][0]['compare_points']; \
@@ -56,18 +49,18 @@ eco_points = python3 -c "import json, sys; report = json.load(open(sys.argv[1]))
   $(ECO_EQUIV_DIR)/$(1)/report.json
 
 # Only the checker's exit 0 passes, so a difference and no answer both fail
-.PHONY: eco-equivalence-tile eco-equivalence-convert eco-equivalence-unit
-$(foreach proof,tile convert unit,eco-equivalence-$(proof)): eco-equivalence-%: $(ECO_EQUIV_DIR)/%/done
+.PHONY: eco-equivalence-tile eco-equivalence-unit
+eco-equivalence-tile eco-equivalence-unit: eco-equivalence-%: $(ECO_EQUIV_DIR)/%/done
 	@status=$$(cat $<); test $$status -eq 0 || { tail -20 $(ECO_EQUIV_DIR)/$*/run.log; rm -f $<; \
 	  echo "eco-equivalence: $* failed, exit $$status"; exit 1; }
 	@$(call eco_points,$*)
 
 # A proof that must fail has to end in a difference (exit 1), not in no answer
-.PHONY: eco-equivalence-convert-out eco-equivalence-lost-bit
-eco-equivalence-convert-out eco-equivalence-lost-bit: eco-equivalence-%: $(ECO_EQUIV_DIR)/%/done
-	@status=$$(cat $<); test $$status -eq 1 || { tail -20 $(ECO_EQUIV_DIR)/$*/run.log; rm -f $<; \
-	  echo "eco-equivalence: $* ended with exit $$status, not a difference"; exit 1; }
-	@grep -h "Found difference for\|diagnosis: points" $(ECO_EQUIV_DIR)/$*/run.log | sed "s/^.*\[eqcheck\] //"
+.PHONY: eco-equivalence-lost-bit
+eco-equivalence-lost-bit: $(ECO_EQUIV_DIR)/lost-bit/done
+	@status=$$(cat $<); test $$status -eq 1 || { tail -20 $(ECO_EQUIV_DIR)/lost-bit/run.log; rm -f $<; \
+	  echo "eco-equivalence: lost-bit ended with exit $$status, not a difference"; exit 1; }
+	@grep -h "Found difference for\|diagnosis: points" $(ECO_EQUIV_DIR)/lost-bit/run.log | sed "s/^.*\[eqcheck\] //"
 
 # Simulator runs of the locked testbench on the patched RTL, one for each run of the design file
 ECO_SIM = poppy sim --threads 2 --top msu_tb
@@ -92,7 +85,7 @@ eco-bench: $(ECO_DIR)/rtl.done $(ECO_DESIGN)
 	@$(eco_plusargs) | $(call eco_bench_runs,$(ECO_DIR)/bench,$(ECO_SIM_FILES))
 	@echo "eco-bench: every run of the locked testbench passed on the patched RTL"
 
-# Power intent under the workload and setup runs, with the check bound into every slice
+# Power intent under the workload and setup runs, with the check bound into every tile
 POWER_INTENT_CHECK = tests/eco/msu_power_intent.sv
 
 power-intent: $(ECO_DIR)/rtl.done $(POWER_INTENT_CHECK) $(ECO_DESIGN)
@@ -105,7 +98,7 @@ power-intent: $(ECO_DIR)/rtl.done $(POWER_INTENT_CHECK) $(ECO_DESIGN)
 	  grep -q "^power_intent: PASS" $$log || { echo "power-intent: no pass in $$log"; exit 1; }; \
 	done
 
-# The check must fail on a copy whose branch gate and hold are enabled in every cycle
+# The check must fail on a copy whose branch gates and slice 1's hold are enabled in every cycle
 ENABLE_TIED_FILES = $(patsubst $(ECO_DIR)/%,$(ECO_DIR)/cases/enable_tied/%,$(ECO_SIM_FILES))
 
 power-intent-fails: $(ECO_DIR)/cases/enable_tied/rtl.done $(POWER_INTENT_CHECK) $(ECO_DESIGN)
