@@ -160,12 +160,14 @@ proc read_arrivals {file} {
 # Legalize the cells that are not held: start cells and the cells of earlier rounds stay
 proc legalize {held} {
   connect_supplies
+  set statuses {}
   foreach inst $held {
+    dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
 }
@@ -173,7 +175,7 @@ proc legalize {held} {
 proc placed_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[string match CORE* [[$inst getMaster] getType]] && [$inst isPlaced]} {
       lappend cells $inst
     }
   }
@@ -216,8 +218,13 @@ set eco_nets {}
 
 if {$step eq "change"} {
 
-# Keep the start's table clock and leakage for the later rounds
+# Keep the start's table clock, leakage and placement for the later rounds
 write_arrivals [table_arrivals] $build/table_start.tsv
+set channel [open $build/start_cells.tsv w]
+foreach inst [$block getInsts] {
+  puts $channel "[$inst getName]\t[$inst getLocation]"
+}
+close $channel
 set channel [open $build/leakage_start.txt w]
 puts $channel [leakage_mw]
 close $channel
@@ -238,23 +245,23 @@ proc setup_net {bit} {
   return [[dict get $::setup_pins $bit] getNet]
 }
 
-set upper_clear [add_cell AND4x1_ASAP7_75t_L table_write_upper $decode_point]
+set upper_clear [add_cell AND4x1_ASAP7_75t_L table_write_upper_gate $decode_point]
 foreach pin {A B C D} bit [lmap offset {2 3 4 5} {expr {$distance_low + $offset}}] {
   attach $upper_clear $pin [setup_net $bit]
 }
 attach $upper_clear Y [add_net table_write_upper_clear]
 
-set strobe [add_cell INVx1_ASAP7_75t_L table_write_strobe $decode_point]
+set strobe [add_cell INVx1_ASAP7_75t_L table_write_strobe_inverter $decode_point]
 attach $strobe A [setup_net $strobe_bit]
 attach $strobe Y [add_net table_write_strobe]
 
-set local [add_cell AND2x2_ASAP7_75t_L table_write_local $decode_point]
+set local [add_cell AND2x2_ASAP7_75t_L table_write_local_gate $decode_point]
 attach $local A [net table_write_upper_clear]
 attach $local B [net table_write_strobe]
 attach $local Y [add_net table_write_local]
 
 foreach bit {0 1} {
-  set true [add_cell INVx1_ASAP7_75t_L table_write_distance_$bit $decode_point]
+  set true [add_cell INVx1_ASAP7_75t_L table_write_distance_inverter_$bit $decode_point]
   attach $true A [setup_net [expr {$distance_low + $bit}]]
   attach $true Y [add_net table_write_distance_$bit]
 }
@@ -518,7 +525,7 @@ puts "eco: [llength $holds] conversion inputs to hold, $load_count loads"
 set convert_bit 7
 set convert_input [[$block findBTerm "control_in\[$convert_bit\]"] getNet]
 set feed_point [lrange [[[driver [pin_net "control_q\[$convert_bit\]\$_DFF_P_" D]] getInst] getLocation] 0 1]
-set feed [add_cell BUFx2_ASAP7_75t_SL convert_enable_feed $feed_point]
+set feed [add_cell BUFx2_ASAP7_75t_SL convert_enable_feed_buffer $feed_point]
 attach $feed A $convert_input
 set convert_feed [add_net convert_enable_feed]
 attach $feed Y $convert_feed
@@ -591,7 +598,7 @@ proc nearest_leaf {point} {
 set hold_or_cell OR2x2_ASAP7_75t_L
 set hold_and_cell AND2x2_ASAP7_75t_L
 set hold_enable_inverter INVx3_ASAP7_75t_L
-set hold_group_size 8
+set hold_group_size 16
 set gate_count 0
 set copy_count 0
 foreach slice $held_slices {
@@ -613,7 +620,7 @@ foreach slice $held_slices {
     lappend gates [list [lindex $point 0] $gate $value]
   }
   set gates [lsort -real -index 0 $gates]
-  set slice_feed [add_cell BUFx6f_ASAP7_75t_SL "convert_enable_feed_$slice" $feed_point]
+  set slice_feed [add_cell BUFx6f_ASAP7_75t_SL "convert_enable_feed_buffer_$slice" $feed_point]
   attach $slice_feed A $convert_feed
   attach $slice_feed Y [add_net "convert_enable_feed_$slice"]
   set copy_clock_point [center [lmap gate $gates {[lindex $gate 1] findITerm B}]]
@@ -626,7 +633,7 @@ foreach slice $held_slices {
     set members [lrange $gates $first [expr {$first + $hold_group_size - 1}]]
     set point [center [lmap member $members {[lindex $member 1] findITerm B}]]
     set name [expr {$group == 0 ? "convert_enable\[$slice\]\$_DFF_P_" : "convert_enable\[$slice\]\$_DFF_P__$group"}]
-    set copy [add_cell DFFHQNx3_ASAP7_75t_L $name $point]
+    set copy [add_cell DFFHQNx1_ASAP7_75t_L $name $point]
     attach $copy D [net "convert_enable_feed_$slice"]
     attach $copy CLK $copy_clock_net
     set enable_low [add_net "convert_enable_n_${slice}_$group"]
@@ -636,7 +643,7 @@ foreach slice $held_slices {
       lindex $member 1
     }]
     if {[llength $high_users] > 0} {
-      set inverter [add_cell $hold_enable_inverter "convert_enable_${slice}_$group" \
+      set inverter [add_cell $hold_enable_inverter "convert_enable_inverter_${slice}_$group" \
         [center [lmap gate $high_users {$gate findITerm B}]]]
       attach $inverter A $enable_low
       set enable_high [add_net "convert_enable_${slice}_$group"]
@@ -730,8 +737,7 @@ if {$::env(ROUND) == 2} {
 
 # Mend setup by swapping cells of failing paths to SLVT, which needs no new wiring, and hold by
 # buffers, which are placed and routed. A swap that breaks the hold floor is taken back.
-proc mend_setup {} {
-  set floor $::recover_setup_margin
+proc mend_setup {floor bound} {
   set hold_floor [expr {min([worst_slack min], $::recover_hold_margin)}]
   set mended 0
   for {set round 1} {$round <= 20 && [worst_slack max] < $floor} {incr round} {
@@ -747,7 +753,7 @@ proc mend_setup {} {
     }
     set before $mended
     foreach name [dict keys [lsort -real -index 1 -stride 2 $found]] {
-      if {[worst_slack max] >= $floor || [leakage_mw] > $::leakage_bound} {
+      if {[worst_slack max] >= $floor || [leakage_mw] > $bound} {
         break
       }
       set master [get_property [get_cells $name] ref_name]
@@ -768,11 +774,33 @@ proc mend_setup {} {
 }
 
 
-# Repair hold with buffers
-set swapped [mend_setup]
+# Mend setup within the leakage bound, and past it where setup is still short of half a ps, then
+# repair hold with buffers. Hold repair keeps to each cell's footprint and sizes nothing down,
+# and cells that it moves aside for its buffers go back, so that no start cell moves.
+set swapped [mend_setup $recover_setup_margin $leakage_bound]
+if {[worst_slack max] < 0.5} {
+  incr swapped [mend_setup 0.5 1e9]
+  puts [format "eco: setup mended past the leakage bound, %.4f mW at SS" [leakage_mw]]
+}
 puts "eco: $swapped cells to SLVT"
 if {[worst_slack min] < $recover_hold_margin} {
-  repair_timing -hold -hold_margin $recover_hold_margin -skip_cell_moves
+  set places {}
+  foreach inst $held {
+    dict set places $inst [list [$inst getLocation] [$inst getOrient]]
+  }
+  repair_timing -hold -hold_margin $recover_hold_margin -match_cell_footprint -skip_size_down
+
+  # Put back the cells that the repair moved aside for its buffers
+  set returned 0
+  dict for {inst place} $places {
+    lassign $place location orient
+    if {[$inst getLocation] ne $location} {
+      $inst setLocation {*}$location
+      $inst setOrient $orient
+      incr returned
+    }
+  }
+  puts "eco: $returned cells put back where they stood"
   set kept {}
   foreach inst $held {
     dict set kept $inst 1
@@ -801,6 +829,21 @@ if {$changed > 0 && $::env(ROUND) < $::env(ROUNDS)} {
 } else {
   if {[worst_slack max] < $recover_setup_margin || [worst_slack min] < $recover_hold_margin} {
     puts [format "eco: setup %.1f ps, hold %.1f ps, short of the margins" [worst_slack max] [worst_slack min]]
+  }
+
+  # Stop on a start cell that moved or went
+  set channel [open $build/start_cells.tsv]
+  set moved {}
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name location
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $location} {
+      lappend moved $name
+    }
+  }
+  close $channel
+  if {[llength $moved] > 0} {
+    error "eco: [llength $moved] start cells moved or removed, first [lindex $moved 0]"
   }
   save_stage 11_eco
 }
