@@ -31,8 +31,8 @@ eco-gds: $(TILE_ECO)/msu_tile.gds $(UNIT_ECO)/msu.gds
 # Tile ECO on the routed release 1.2 tile and its final parasitics
 TILE_ECO_START = START=build/msu_tile/11_eco.odb SPEF=build/msu_tile/final.spef
 
-$(TILE_ECO)/11_eco.odb: build/msu_tile/11_eco.odb build/msu_tile/final.spef flow/tile_power_eco.tcl flow/tile_power_eco.sh \
-  flow/extract.tcl $(FLOW_RECOVER_msu_tile)
+$(TILE_ECO)/11_eco.odb: build/msu_tile/11_eco.odb build/msu_tile/final.spef flow/tile_power_eco.tcl flow/tile_power_repair.tcl \
+  flow/tile_eco_steps.tcl flow/tile_power_eco.sh flow/extract.tcl $(FLOW_RECOVER_msu_tile)
 	@mkdir -p $(@D)
 	$(call timed,$(notdir $(TILE_ECO)),PNR="$(PNR)" ROUTER_SETTINGS=$(PNR_SETTINGS) $(TILE_ECO_START) BUILD=$(TILE_ECO) \
 	  flow/tile_power_eco.sh > $(TILE_ECO)/11_eco.log,11_eco)

@@ -16,11 +16,11 @@ rm -f "$BUILD/11_eco.odb" "$BUILD"/tile_eco_*
 database=$START
 parasitics=$SPEF
 round=1
-step=change
+script=tile_power_eco
 while :; do
   began=$(date +%s)
   log=$BUILD/tile_eco_$round.log
-  STEP=$step ROUND=$round START=$database SPEF=$parasitics $PNR -log "$log" flow/tile_power_eco.tcl > /dev/null \
+  ROUND=$round START=$database SPEF=$parasitics $PNR -log "$log" flow/$script.tcl > /dev/null \
     || { tail -5 "$log"; exit 1; }
   grep '^eco:\|^table clock\|worst slack$\|worst slack -\|^leakage' "$log" | grep -v '^eco: slice [0-9], ICG' || :
   if [ -f "$BUILD/11_eco.odb" ]; then
@@ -34,5 +34,5 @@ while :; do
   database=$BUILD/tile_eco_$round.odb
   parasitics=$BUILD/tile_eco_$round.spef
   round=$((round + 1))
-  step=repair
+  script=tile_power_repair
 done
