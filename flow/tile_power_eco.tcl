@@ -353,22 +353,16 @@ foreach hold $holds {
   dict lappend slice_holds [nearest_slice [center [lindex $hold 2]]] $hold
 }
 
-# Clock each slice's copies through a buffer of their own on the nearest net of the tree's second
-# level, so that the enable reaches the gates ahead of the accumulator rows, which come from
-# gated registers about 50 ps later in the tree. Copies on the third level, which clocks
-# control_q, gave slice 0's conversion paths to convert_out a late enable, 46 ps short at SS, and
-# on the first level the convert bit's input missed them by 35 ps.
+# Clock each slice's copies through a buffer of their own on the nearest net of the tree's third
+# level, so that the enable reaches the gates with the accumulator rows and the copies, which are
+# port registers of control_in, stay within 45 ps of the mean clock arrival. Copies on a leaf
+# net of the third level, which clocks control_q, gave slice 0's conversion paths to
+# convert_out a late enable, 46 ps short at SS; on the first level the convert bit's input
+# missed them by 35 ps, and on the second they stood 53 ps ahead of the mean.
 set leaf_nets {}
-foreach iterm [[[$root findITerm Y] getNet] getITerms] {
-  set first_level [$iterm getInst]
-  if {[$iterm isOutputSignal] || ![string match clkbuf_* [$first_level getName]]} {
-    continue
-  }
-  foreach load [[[$first_level findITerm Y] getNet] getITerms] {
-    set second_level [$load getInst]
-    if {![$load isOutputSignal] && [string match clkbuf_* [$second_level getName]]} {
-      lappend leaf_nets [[$second_level findITerm Y] getNet] [lrange [$second_level getLocation] 0 1]
-    }
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_3_*_clk [$inst getName]]} {
+    lappend leaf_nets [[$inst findITerm Y] getNet] [lrange [$inst getLocation] 0 1]
   }
 }
 proc nearest_leaf {point} {
