@@ -123,12 +123,12 @@ proc mend_setup {floor bound} {
   return $mended
 }
 
-# Mend setup within the leakage bound, and past it where setup is still short of half a ps, then
+# Mend setup within the leakage bound, and past it where setup is still short of 1.5 ps, then
 # repair hold with buffers. Hold repair keeps to each cell's footprint and sizes nothing down,
 # and cells that it moves aside for its buffers go back, so that no start cell moves.
 set swapped [mend_setup $recover_setup_margin $leakage_bound]
-if {[worst_slack max] < 0.5} {
-  incr swapped [mend_setup 0.5 1e9]
+if {[worst_slack max] < 1.5} {
+  incr swapped [mend_setup 1.5 1e9]
   puts [format "eco: setup mended past the leakage bound, %.4f mW at SS" [leakage_mw]]
 }
 puts "eco: $swapped cells to SLVT"
