@@ -110,5 +110,36 @@ power-intent-fails: $(ECO_DIR)/cases/enable_tied/rtl.done $(POWER_INTENT_CHECK) 
 	  && grep "power_intent: FAIL" $$log
 	@echo "power-intent-fails: the check failed on the tied enables, as it must"
 
+# The ECO'd tile's finished netlist against the patched RTL, as release 1.2's equivalence does for
+# its own levels
+ECO_NET_DIR := $(EQUIV_DIR)/msu_tile_eco
+.PHONY: equivalence-tile-eco
+
+$(ECO_NET_DIR)/in/ref.v: $(ECO_DIR)/rtl.done
+	@mkdir -p $(@D)
+	gatesyn ref --top msu_tile $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port $(EQUIV_SCAN_OUTPUT) \
+	  --findings $(ECO_NET_DIR)/findings.txt -o $@ $(ECO_TILE_RTL) > $(ECO_NET_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(ECO_NET_DIR)/ref.log; exit 1; }
+
+$(ECO_NET_DIR)/in/net.v: build/msu_tile_eco/12_finish.v $(EQUIV_NETLIST)
+	@mkdir -p $(@D)
+	python3 $(EQUIV_NETLIST) $< $@ --remove-port $(EQUIV_SCAN_OUTPUT) $(addprefix --drop-cell ,$(EQUIV_PHYSICAL_CELLS))
+
+$(ECO_NET_DIR)/job.yaml: $(EQUIV_JOB) tools/eco.mk
+	@mkdir -p $(@D)
+	sed -e "s|@TOP@|msu_tile|" -e "s|@LIBRARIES@|$(call equiv_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@SCAN_ENABLE@|$(EQUIV_SCAN_ENABLE_msu_tile)|" $< > $@
+	echo "settle_ticks: 1" >> $@
+
+# Only the checker's exit 0 passes. The convert bit's copies agree with their RTL register after
+# one clock, as in the proof of the patch.
+equivalence-tile-eco: $(ECO_NET_DIR)/in/ref.v $(ECO_NET_DIR)/in/net.v $(ECO_NET_DIR)/job.yaml
+	@rm -f $(ECO_NET_DIR)/report.json $(ECO_NET_DIR)/eqcheck.log
+	@echo "equivalence: msu_tile netlist of the ECO against the patched RTL"
+	@cd $(ECO_NET_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log | sed "s/^.*\[eqcheck\] //"; \
+	  test $$status -eq 0 || { tail -20 run.log; echo "equivalence: msu_tile_eco failed, exit $$status"; }; \
+	  exit $$status
+
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(ECO_GOAL)
