@@ -14,6 +14,21 @@ msu,squaring_cycles_over_bound,0
 msu,synth_cells,5441
 msu,timed_endpoints,22621
 msu,wire_length_um,66479.9
+msu_eco,bench_bits_per_pass,22
+msu_eco,bench_cycles_per_squaring,100
+msu_eco,cell_area_um2,1103.08
+msu_eco,core_area_um2,60356.7
+msu_eco,die_area_um2,60423.6
+msu_eco,excepted_endpoints,0
+msu_eco,exceptions,2
+msu_eco,hold_slack_ns,0.002054
+msu_eco,period_ns,0.9
+msu_eco,power_mw,52.9775
+msu_eco,setup_slack_ns,0.003267
+msu_eco,squaring_cycles_over_bound,0
+msu_eco,synth_cells,5419
+msu_eco,timed_endpoints,22621
+msu_eco,wire_length_um,65537.3
 msu_tile,bench_bits_per_pass,22
 msu_tile,bench_cycles_per_squaring,100
 msu_tile,cell_area_um2,2359.79
@@ -28,3 +43,17 @@ msu_tile,setup_slack_ns,0.001403
 msu_tile,synth_cells,13456
 msu_tile,timed_endpoints,15282
 msu_tile,wire_length_um,83631.7
+msu_tile_eco,bench_bits_per_pass,22
+msu_tile_eco,bench_cycles_per_squaring,100
+msu_tile_eco,cell_area_um2,2400.29
+msu_tile_eco,core_area_um2,2949.83
+msu_tile_eco,die_area_um2,3015.38
+msu_tile_eco,excepted_endpoints,0
+msu_tile_eco,exceptions,2
+msu_tile_eco,hold_slack_ns,0.001997
+msu_tile_eco,period_ns,0.9
+msu_tile_eco,power_mw,3.2166
+msu_tile_eco,setup_slack_ns,0.001611
+msu_tile_eco,synth_cells,13376
+msu_tile_eco,timed_endpoints,15321
+msu_tile_eco,wire_length_um,85467.4
