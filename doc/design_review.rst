@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. The
 table keeps each fault that they could show, its fix and the test or run
 that covers it. Rows R1 to R9 come from the first review of the plan, rows
-S1 and S2 from a second one. A row whose cover is still to run says so.
+S1 and S2 from a second one, and rows E1 to E5 from the review of the power
+ECO of release 1.3. A row whose cover is still to run says so.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,28 @@ S1 and S2 from a second one. A row whose cover is still to run says so.
      - serious
      - The divider follows ``axi_clk_en`` during reset too, so every AXI register path is a true axi_clk path of 1,800 ps. The minimum reset is four core edges, which gives two axi_clk edges.
      - Bench runs reset at the minimum length, in both phases.
+   * - E1
+     - One clock gate cannot drive a slice's 26 entry gates: an ICGx1 at SS takes about 250 ps with a 530 ps slew into 26 clock pins across the band, which breaks the insertion and skew limits and hold into the table registers at FF.
+     - serious
+     - Each branch gate drives the slice's leaf buffers, which keep their entry gates. A leaf buffer that also clocks other pins is copied beside itself for the entry gates. Each gate is sized by its table registers' arrival.
+     - Sign-off clocks and slack of the ECO'd tile, and hold at FF after the ECO stage's repair rounds (run power-eco-1).
+   * - E2
+     - A later table clock moves every tile port budget, since the budgets are measured from the register nearest the mean arrival and the table registers are 72% of the tile's registers.
+     - serious
+     - The branch gates take the clock at the tile's clock input, ahead of the root buffer, so that each gate stands in for two tree levels. The table registers' arrival is a target of its own.
+     - make table-clock on the ECO'd tile at SS, TT and FF (mean shift +4.8, +2.0 and +0.7 ps), and port slack in sign-off (run power-eco-1).
+   * - E3
+     - The hold's enable and repair land on frozen budgets and the leakage bound: one convert register for about 170 loads adds tens of ps to the paths into convert_out and the result adder, and each SLVT swap leaks about ten times an LVT cell.
+     - serious
+     - Copies of the convert bit sit among the gates, one for every sixteen, on their own clock buffer at the tree's second level. Slice 0's conversion, whose low sum is convert_out, is not held, since the gate's 34 ps at SS on that path was not recovered within the leakage bound. The fold index is not held either, since its AND with each table entry is shared with the accumulate tree.
+     - Sign-off setup at SS on the ECO'd tile, and leakage at SS in make power-breakdown (run power-eco-1).
+   * - E4
+     - The tile's convert_out changes, so a tile-level output proof fails.
+     - serious
+     - Withdrawn with slice 0's hold: convert_out is unchanged, and every register and output is proved equal at the tile and at the unit.
+     - make eco-equivalence, and its failing case make eco-equivalence-fails.
+   * - E5
+     - A hold on the top's coefficient-47 conversion enabled by the sequencer's convert bit would zero x47 in the conversion cycle, a cycle early.
+     - serious
+     - No hold at the top: its conversion draws 1.1 uW at TT in release 1.2's power breakdown. Such a hold would take digit_from_top on the x47 branch alone.
+     - make eco-bench (the locked testbench on the patched RTL) and the unit's equivalence.

@@ -421,8 +421,24 @@ The unit's layout breaks the manual in these places:
   and 70,755 in the top, against 393,057 in 13 in release 1.1: no
   ``V2.M3.AUX.2``, ``V5.M6.AUX.2`` 9,761 in the top (6,513), and 77
   ``GATE.S.1`` and one ``GATE.ACTIVE.S.4`` in the top that release 1.1 did
-  not show. Those 78 were not analysed; sign-off's DRC of the same layout
-  passes.
+  not show. The 77 ``GATE.S.1`` lie in the lowest row of the channel above
+  tile 0, at seven places where two of the tie cells of tile 0's inputs
+  (TIELOx1_ASAP7_75t_L) stand one site apart with a FILLERxp5 between them.
+  The gates there keep the 54 nm pitch. No row lies under that row, so its
+  gate ends are bare, and the kit's TIELOx1 draws its gates 0.5 nm further
+  down than its fillers. The deck then measures the 88 nm from one tie's gate
+  to the next past the shorter filler gate, and marks it once between each
+  pair of fins. The manual asks for gates of equal length for this check
+  (section 3.4), so these markers do not apply. Release 1.1 happened to
+  place no two ties a site apart. A north fence that starts at the channel's
+  second row (``flow/unit_floorplan.tcl``) leaves fill alone in the lowest
+  row, and a trial on the release 1.2 layout left no marker
+  (``runs/kit-deck-2.rst``). The frozen floorplan of releases 1.2 and 1.3
+  keeps the fence as it is. The one ``GATE.ACTIVE.S.4`` lies inside the
+  unit's only AO211x2_ASAP7_75t_SL, which repair chose in release 1.2, and
+  the cell gives it when placed alone. The marked gate crosses the cell's
+  upper active, and the rule covers only gates that touch no active, so it
+  does not apply either. Sign-off's DRC of the same layout passes.
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut
