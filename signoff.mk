@@ -20,7 +20,7 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 SIGNOFF_STEPS = signoff-tile signoff-unit targets reset-x reset-x-fails scan-flush scan-flush-fails \
   floorplan-check floorplan-check-fails
 ECO_SIGNOFF_STEPS = eco-signoff-tile eco-signoff-unit eco-targets eco-scan-flush eco-scan-flush-fails \
-  eco-floorplan-check eco-floorplan-check-fails
+  eco-floorplan-check eco-floorplan-check-fails table-clock table-clock-fails
 signoff_steps = for step in $(1); do echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done
 
 signoff:
