@@ -226,3 +226,16 @@ table-clock-fails: $(foreach corner,SS TT FF,$(TABLE_CLOCK)/before/$(corner).tsv
 	! python3 scripts/check_table_clock.py --before $(TABLE_CLOCK)/before --after $(TABLE_CLOCK)/doctored/late
 	! python3 scripts/check_table_clock.py --before $(TABLE_CLOCK)/before --after $(TABLE_CLOCK)/doctored/bare
 	@echo "table-clock-fails: the check failed on the late arrivals and the broken file, as it must"
+
+# Layout pictures of the ECO'd levels, as for release 1.2
+.PHONY: eco-images
+eco-images: doc/images/msu_tile_eco.png doc/images/msu_eco.png
+
+doc/images/msu_tile_eco.png: $(TILE_ECO)/12_finish.def flow/image.tcl
+	@mkdir -p doc/images
+	DEF=$< IMAGE=$@ WIDTH=1200 HIDDEN_LAYERS="M7 M8 M9" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+doc/images/msu_eco.png: $(UNIT_ECO)/12_finish.def $(TILE_ECO)/msu_tile.lef flow/image.tcl
+	@mkdir -p doc/images
+	DEF=$< IMAGE=$@ WIDTH=400 HIDDEN_LAYERS="M8 M9" MACRO_LEFS=$(TILE_ECO)/msu_tile.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl
