@@ -9,14 +9,18 @@ abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
 ``msu_FF.lib`` alone. The hand-off page lists the files and how they are
 rebuilt.
 
-The figures come from the release run of commit ``2c3190c`` (release 1.2),
-which ran ``make signoff``, ``make handoff`` and ``make trial`` from a clean
-checkout on 2026-12-26 (``runs/release-4.rst``). Where a section was not
-measured again on release 1.2, it names the release 1.1 run
-(``runs/release-2.rst``) as its source.
-The views, the abstract and the constraints are those that run wrote into
-``build/handoff/``, and where a figure comes from another run, the text
-names it.
+This page describes release 1.3, a power ECO of release 1.2 (commit
+``2c3190c``). A scripted ECO stage changed the routed layouts of both levels
+(``runs/power-eco-1.rst``), while the ports, pins, outlines and LEF
+abstracts stayed those of release 1.2. The views, the abstract and the
+constraints are those that ``make handoff`` of the release run wrote into
+``build/handoff/``. The other figures come from the sign-off runs of the
+ECO'd levels (``build/signoff/msu_tile_eco/``, ``build/signoff/msu_eco/``)
+and from ``make eco-targets``, which runs the targets named on this page on
+the ECO'd levels into ``build/targets_eco/``. Where a figure was not
+measured again on release 1.3, the text names the run it comes from, the
+release 1.2 run (``runs/release-4.rst``) or the release 1.1 run
+(``runs/release-2.rst``).
 
 Placing the unit
 ----------------
@@ -570,24 +574,26 @@ M6 pins and the unit over the whole length of each M9 pin.
    * - level and run
      - VDD
      - VSS
-   * - tile, release run
-     - 0.247%
-     - 0.300%
-   * - unit from its M9 pins to the tile pins, each tile at 3.382 mW, release run
-     - 0.682%
-     - 0.580%
+   * - tile, sign-off
+     - 0.221%
+     - 0.307%
+   * - unit from its M9 pins to the tile pins, each tile at 3.217 mW, sign-off
+     - 0.673%
+     - 0.602%
    * - tile and unit together
-     - 0.929%
-     - 0.880%
+     - 0.894%
+     - 0.909%
    * - left to your chip
-     - 2.071% (14.5 mV)
-     - 2.120% (14.8 mV)
+     - 2.106% (14.7 mV)
+     - 2.091% (14.6 mV)
 
-The unit's worst point is the clock trunk buffer ``clk_half_7`` at
-(48.168, 224.1) um. The unit's analysis counts each tile's current from the
-power in the tile's views, which comes from the tile's own sign-off run. Because the unit is analysed with each
-M9 pin held at the supply along its whole length, any drop along the pins
-between your Pad straps falls in your share.
+The unit's worst points lie on its clock tree, the trunk buffer
+``clk_half_7`` at (48.168, 224.1) um on VDD and the branch buffer
+``clk_pair_9`` at (47.844, 282.69) um on VSS. The unit's analysis counts
+each tile's current from the power in the tile's views, which comes from the
+tile's own sign-off run. Because the unit is analysed with each M9 pin held
+at the supply along its whole length, any drop along the pins between your
+Pad straps falls in your share.
 
 Power per unit
 ~~~~~~~~~~~~~~
@@ -599,9 +605,9 @@ tile 15 in the same run, and each of the sixteen tiles counts with it.
 ``python3 scripts/unit_power.py`` repeats that analysis in OpenSTA at SS, TT
 and FF, with the final netlists, the extracted parasitics and the activity
 files of the sign-off runs. The unit's session reads the tile views with
-their power taken out, so that the top is counted alone. In the release run
-it gave the sign-off figures of the tile and the top at TT exactly
-(``build/targets/unit_power/summary.tsv``), and the table below is from
+their power taken out, so that the top is counted alone. On the ECO'd
+levels it gave the sign-off figures of the tile and the top at TT exactly
+(``build/targets_eco/unit_power/summary.tsv``), and the table below is from
 that run.
 
 .. list-table:: Power at the workload's activity, 1.11 GHz (mW)
@@ -615,26 +621,26 @@ that run.
      - unit, total
      - unit, energy per cycle
    * - SS, 0.63 V, 100 C
-     - 2.843 / 0.269
-     - 1.203 / 0.126
-     - 46.69
-     - 4.44
-     - 51.13
-     - 42.02 pJ
+     - 2.667 / 0.298
+     - 1.263 / 0.127
+     - 43.94
+     - 4.90
+     - 48.83
+     - 39.54 pJ
    * - TT, 0.70 V, 25 C
-     - 3.401 / 0.034
-     - 1.420 / 0.015
-     - 55.84
-     - 0.56
-     - 56.39
-     - 50.25 pJ
+     - 3.179 / 0.038
+     - 1.498 / 0.015
+     - 52.35
+     - 0.62
+     - 52.98
+     - 47.12 pJ
    * - FF, 0.77 V, 0 C
-     - 4.510 / 0.020
-     - 1.903 / 0.009
-     - 74.07
-     - 0.33
-     - 74.39
-     - 66.66 pJ
+     - 4.211 / 0.022
+     - 2.004 / 0.009
+     - 69.38
+     - 0.37
+     - 69.74
+     - 62.44 pJ
 
 The unit is sixteen tiles and the top. Dynamic power is internal and
 switching power together, and the energy per cycle is the unit's dynamic
@@ -648,18 +654,24 @@ whole cycle and whose falling edge carries none. A comment above the cell
 names the workload, the sign-off runs, the corner and the 1.11 GHz clock. A
 power analysis of your chip on the views that clocks ``clk`` at 900 ps then
 reports each unit as a macro with the table's dynamic power as internal power
-and the table's leakage. In OpenSTA, one unit on its TT view gives 54.970 mW
-and 0.548 mW, and ``make view-power`` checks all three corners in this way
+and the table's leakage. In OpenSTA, one unit on its TT view gives 52.355 mW
+and 0.624 mW, and ``make view-power`` checks all three corners in this way
 against a fresh run of the script. The tile's views carry the tile's figures
 in the same way, so a power analysis of the unit's netlist on the tile views
 gives sixteen tiles and the top. The power check of sign-off reads the tile
-views of the unit in this way, and counts each tile at 3.382 mW at TT, the
-figure of the tile layouts of commit ``b370ebd`` that ``flow/view_power.tsv``
-holds; the release 1.2 tile draws 3.435 mW, and the unit's views lie 1.5% to
-2.0% under the table above at each corner, within the 5% that
-``make view-power`` allows.
-Release 1.1 drew 59.04 mW at TT and leaked 8.00 mW at SS; the power recovery
-of release 1.2 is recorded in ``runs/recovery-1.rst``.
+views of the unit in this way, and counts each tile at 3.217 mW at TT, the
+figure of the ECO'd tile's own sign-off run. The views of release 1.3 take
+their power from the sign-off runs of the ECO'd levels themselves, so the
+unit's views give the table above at each corner. In release 1.2 they held
+the figures of earlier tile layouts and lay 1.5% to 2.0% under the release's
+own power.
+
+Release 1.2 drew 56.39 mW at TT and leaked 4.44 mW at SS. The branch clock
+gates and the held conversion inputs of release 1.3 take 2.69 mW off the
+clock tree and 1.36 mW off the conversion at TT
+(``make eco-power-breakdown``), and the unit leaks 0.46 mW more at SS,
+mostly in the SLVT cells of the ECO's setup repair. The power ECO is
+recorded in ``runs/power-eco-1.rst``.
 
 The dynamic power scales with the clock you give ``clk``, because the energy
 is counted once per cycle. It assumes the workload in every cycle, so an idle
@@ -667,11 +679,13 @@ unit with a running clock draws less than the views say, and a unit whose
 clock you stop is left with its leakage. Your own wires to the unit's pins
 are not in the figures, and your analysis counts them from your drivers.
 
-The figures are in ``flow/view_power.tsv``, which the views are written from.
-After new sign-off runs of both levels, ``make view-power-table`` writes it
-again, with the commits of the layouts that the runs judged given as
-``LAYOUT_COMMITS``, and ``make view-power`` fails on views that are more than
-5% away from those runs.
+The figures are in ``flow/view_power_eco.tsv``, which the views of release
+1.3 are written from (``flow/view_power.tsv`` holds release 1.2's). After
+new sign-off runs of both ECO'd levels, ``make eco-view-power-table`` writes
+it again, with the commits of the layouts that the runs judged given as
+``LAYOUT_COMMITS`` (``80b1502`` for both levels of release 1.3), and
+``make view-power`` fails on views that are more than 5% away from those
+runs.
 
 Power in scan shift
 ~~~~~~~~~~~~~~~~~~~
@@ -681,9 +695,9 @@ clock gate open, the unit draws less than in the workload at every corner.
 ``make shift-power`` simulates 10,000 shift cycles of the final netlists,
 takes the activity of the last 5,000, which pass more than a whole chain
 through every chain, and times the flat unit with the tiles' netlists and
-the parasitics of both levels in the ``shift`` mode. The table is from the
-release run. The figures leave out glitches, capture cycles and peak current,
-and the views do not carry them.
+the parasitics of both levels in the ``shift`` mode. The table is from
+``make eco-targets`` on the ECO'd netlists. The figures leave out glitches,
+capture cycles and peak current, and the views do not carry them.
 
 .. list-table:: Power in scan shift at 200 MHz (mW)
    :header-rows: 1
@@ -694,20 +708,24 @@ and the views do not carry them.
      - unit, total
      - of the dynamic, sixteen tiles
    * - SS, 0.63 V, 100 C
-     - 39.21
-     - 3.43
-     - 42.64
-     - 37.99
+     - 40.41
+     - 3.70
+     - 44.11
+     - 39.17
    * - TT, 0.70 V, 25 C
-     - 47.37
-     - 0.43
-     - 47.80
-     - 45.89
+     - 48.73
+     - 0.47
+     - 49.20
+     - 47.23
    * - FF, 0.77 V, 0 C
-     - 62.45
-     - 0.26
-     - 62.71
-     - 60.50
+     - 64.32
+     - 0.28
+     - 64.60
+     - 62.34
+
+The branch clock gates of release 1.3 take ``scan_en`` as their test
+enable, so they are open in shift like every other clock gate, and the
+unit draws 49.20 mW at TT in shift against 47.80 mW in release 1.2.
 
 Clocks and resets
 -----------------
@@ -715,7 +733,7 @@ Clocks and resets
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters on ``clk``, a clock pin of 5.46 fF at SS, and reaches
+``core_clk`` enters on ``clk``, a clock pin of 5.39 fF at SS, and reaches
 every register of the unit and its tiles through the unit's own tree. The
 views give the insertion delay from ``clk`` to the registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` groups of ``clk``. All 24
@@ -730,33 +748,41 @@ copies have the same tree, so you balance your tree to their ``clk`` pins.
      - flat, earliest early / latest late arrival
      - mean arrival at the unit's registers, core_clk / axi_clk
    * - SS
-     - 317.6 / 377.6
-     - 301.7 / 396.5
-     - 307.6 / 404.3
+     - 317.6 / 384.5
+     - 301.7 / 403.8
+     - 307.7 / 411.2
      - 353.8 / 344.4
    * - TT
-     - 240.3 / 299.7
-     - 228.3 / 314.7
-     - 230.9 / 318.8
+     - 240.3 / 306.5
+     - 228.3 / 321.9
+     - 230.9 / 325.9
      - 262.3 / 253.9
    * - FF
-     - 192.5 / 257.6
-     - 182.8 / 270.5
-     - 183.9 / 273.0
+     - 192.4 / 267.3
+     - 182.8 / 280.7
+     - 183.9 / 283.1
      - 210.0 / 202.3
 
 The view figures are from the hand-off views. The flat figures are from
-``build/targets/flat_*/clock.tsv`` of the release run's ``make targets``,
-which timed the unit with the tiles' netlists and parasitics over all
-39,932 registers. They include the BUFx4f_ASAP7_75t_L that the unit's
-constraints put on ``clk``, and with the 5% derates the views lie within
-8 ps of them. The mean arrivals are the sign-off figures
-``clock_arrival_*_func_*_ns`` of the release run.
+``build/targets_eco/flat_*/clock.tsv`` of ``make eco-targets``, which timed
+the unit with the tiles' netlists and parasitics over all 40,092 registers.
+They include the BUFx4f_ASAP7_75t_L that the unit's constraints put on
+``clk``, and with the 5% derates the views lie within 7.5 ps of them. The
+mean arrivals are the figures ``clock_arrival_*_func_*_ns`` of the unit's
+sign-off run.
+
+Release 1.3 puts three branch clock gates on each tile's clock input, which
+add 6.6 fF there. They sit behind the unit's tree, so the load on ``clk`` is
+that of release 1.2, but every register in the tiles now sees its clock
+later. The latest arrival grew by 6.9 ps at SS in the views (377.6 ps in
+release 1.2) and by 6.9 ps flat (404.3 ps), while the earliest arrival and
+the mean arrival at the unit's own registers stayed within 0.1 ps of
+release 1.2.
 
 The unit's port budgets count from the mean arrival, 354 ps at SS, 262 ps at
 TT and 210 ps at FF. Clock the fabric's registers that talk to a unit at the
 views' earliest arrival instead, the ``min_clock_tree_path`` of ``clk``
-(317.6 ps at SS and 192.5 ps at FF at a 20 ps transition). The unit's
+(317.6 ps at SS and 192.4 ps at FF at a 20 ps transition). The unit's
 AXI4-Lite outputs change only about 35 ps after its mean register arrival at
 FF, and with 5% derates on both trees a fabric clocked at the mean misses
 hold there. In the first integration trial (``runs/integration-1.rst``, on
@@ -767,8 +793,8 @@ earliest arrival no unit port missed hold.
 Hang each copy's ``clk`` and the registers that talk to it on one tap of your
 tree, and delay the registers from that tap, so that the derates fall only on
 the unit's tree and your delay. In the trial, a line of buffers set at SS
-tracked the unit's tree at FF (307 ps at SS, 182 ps at FF). The views state
-a minimum period of 894.8 ps at SS on ``clk``.
+tracked the unit's tree at FF (310 ps at SS, 183 ps at FF). The views state
+a minimum period of 895.3 ps at SS on ``clk`` (894.8 ps in release 1.2).
 
 AXI clock enable
 ~~~~~~~~~~~~~~~~
@@ -785,8 +811,8 @@ depth up to the mean arrival. Sign-off times this path in every mode.
 
 The integration trial drove ``axi_clk_en`` from a register beside the divider
 that enables its own AXI clock gate, both clocked through the unit's tap. The
-pin kept +583.5 ps of setup at SS and +83.8 ps of hold at FF in the release
-run's trial.
+pin kept +569.3 ps of setup at SS and +84.6 ps of hold at FF in the trial of
+release 1.3.
 
 Reset
 ~~~~~
@@ -867,11 +893,11 @@ can start from it:
 The file sets the clock ideal at the unit's ``clk`` pin and counts every
 port delay from there. On your chip the port delays come from your own
 registers, clocked by your tree at about the unit's earliest register arrival
-(Core clock). Read alone, the file shows what an unbalanced tree would do. In the
-release run's ``make targets`` it left the unit on its views at SS with setup
-slack of -104 ps at ``irq``, -18 ps at ``scan_out`` and -31 ps at the AXI
-outputs, and hold slack of -284 ps at the AXI inputs. Each of these moves
-by the fabric's clock arrival once your tree is built.
+(Core clock). Read alone, the file shows what an unbalanced tree would do. In
+``make eco-targets`` it left the unit on its views at SS with setup slack of
+-104 ps at ``irq``, -18 ps at ``scan_out`` and -31 ps at the AXI outputs,
+and hold slack of -284 ps at the AXI inputs, as in release 1.2. Each of
+these moves by the fabric's clock arrival once your tree is built.
 
 Set the clock propagated on your chip even where it is ideal at ``clk``.
 With an ideal clock, OpenSTA takes the views' clock tree path off each check
@@ -915,10 +941,13 @@ edge, passes south through all sixteen tiles, 298 or 299 flops in each, and
 ends in flops of the control region before ``scan_out`` on the south edge.
 Every scan flop is an SDFH, whose only output is QN, and chains of odd length
 give out the complement of what was shifted in. The lengths and polarities
-are from the scan flush bench on the final netlists of the release run
+are from the scan flush bench on the final netlists of release 1.2
 (``tests/scan/scan_flush_tb.sv``, PASS), and the tile's share from
 ``scripts/check_floorplan.py`` on the tile's finished layout. The end flops
-were traced in the same netlists.
+were traced in the same netlists. The ECO of release 1.3 left the chains as
+they were. The flush that ``make eco-targets`` runs on the ECO'd netlists
+for the shift power gave the same lengths and polarities, and every scan
+flop of both levels has the same predecessor as in release 1.2.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -970,9 +999,12 @@ were traced in the same netlists.
      - ``u_checkpoint.slot[17].value[2]$_DFF_P_``
 
 The chains hold 39,932 flops, 2,390 in each tile and 1,692 in the control
-region. A full load of the longest chain takes 4,996 shift cycles, 24.98 us
-at 5,000 ps. In shift the scan ports leave 2,000 ps outside the unit, and the
-unit's setup slack in shift was +2,661 ps at SS in the release run.
+region. The ten copies of the convert bit that the ECO added to each tile
+are plain flops (DFFHQNx1) outside the chains, so the unit has 40,092
+flops in all. A full load of the longest chain takes 4,996 shift cycles,
+24.98 us at 5,000 ps. In shift the scan ports leave 2,000 ps outside the
+unit, and the unit's setup slack in shift was +2,647 ps at SS in its
+sign-off run.
 
 The models
 ----------
@@ -1015,7 +1047,7 @@ Accuracy
 ``tests/cases/views/one_unit.sdc`` twice, once on the hand-off views and once flat with
 the tiles' netlists and the parasitics of both levels, and compares the slack
 at each of the 127 timed ports. The table gives flat slack less view slack in
-the release run's ``make targets``, over the ports of each class. A
+``make eco-targets``, over the ports of each class. A
 positive figure means that the views are pessimistic. Every port is within
 0.9 ps, against a limit of 10 ps.
 
@@ -1065,12 +1097,12 @@ positive figure means that the views are pessimistic. Every port is within
      - -0.6
      - -0.2
    * - ``scan_in``, ``scan_out``
-     - -0.1 to 0.2
-     - 0.0 to 0.4
-     - 0.0 to 0.4
-     - 0.1 to 0.5
-     - 0.0 to 0.2
-     - 0.0 to 0.2
+     - -0.4 to 0.2
+     - -0.2 to 0.4
+     - -0.1 to 0.4
+     - 0.2 to 0.6
+     - 0.0 to 0.3
+     - 0.1 to 0.2
 
 The views are optimistic for hold at the AXI4-Lite inputs by 0.1 ps at most,
 and at ``irq`` by 0.8 ps at SS.
@@ -1078,9 +1110,9 @@ Each input pin's buffer stands at its port, so the wire that the pin's
 lumped capacitance stands for is short. The tile's views, on which the
 unit's views were timed, were compared with flat timing at all 8,099 timed
 tile ports (``make boundary-slack``). The broadcasts (``overflow``,
-``digit``, ``control``), which cross all sixteen tiles, lie within 0.6 ps
-pessimistic and 8.3 ps optimistic for setup and within 3.9 ps either way for
-hold, and the other buses are within 1.8 ps. The
+``digit``, ``control``), which cross all sixteen tiles, lie within 0.7 ps
+pessimistic and 8.6 ps optimistic for setup and within 3.7 ps either way for
+hold, and the other buses are within 2.3 ps. The
 views' feed-through arcs are set to the hop between abutted tiles in flat
 timing (Accuracy, above).
 
@@ -1104,13 +1136,12 @@ What the models leave out
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~
 
-An integration trial (``runs/integration-1.rst``, repeated in the release
-run) placed 24 copies in one row,
+An integration trial (``runs/integration-1.rst``, repeated on the views of
+release 1.3 by the release run's ``make trial``) placed 24 copies in one row,
 abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty views
 alone, with registers of its own under each copy, and routed it to fill.
 Every unit port met setup and hold at SS and FF in the functional mode, and
-the router's timing and OpenSTA's agreed within 0.06 ps at every port in
-the release run. The
+the router's timing and OpenSTA's agreed within 0.06 ps at every port. The
 kit's DRC deck found nothing at the seam of two copies that one copy alone
 lacks. These were not measured:
 
@@ -1119,9 +1150,9 @@ lacks. These were not measured:
 - DRC covered the unit alone and one seam of two R0 copies, not a whole chip,
   the 126.576 um pitch or any other orientation. LVS was not run at the chip
   level.
-- The kit's deck marks the unit's own layout. Which of its markers are real
-  is under DRC with the kit's deck, and the fixes there are not in the
-  release 1.1 layouts.
+- The kit's deck marks the unit's own layout. Which of its markers are real,
+  and which of them the layouts of release 1.3 still carry, is under DRC with
+  the kit's deck.
 - Timing covered SS and FF in the functional mode, not TT, the shift and
   capture modes or crosstalk.
 - Power in shift was measured with random scan data and no capture cycles,
