@@ -293,9 +293,10 @@ neighbours.
 
 The kit's DRC deck finds nothing at the seam of two R0 copies at 123.984 um
 that one copy alone lacks, over their full height and 10 um to either side
-(``runs/integration-1.rst``). A pitch 9 nm wider gives 904 markers in the
-bottom 20 um alone (``FIN.S.1``, ``WELL.S.2``, ``LIG.S.4-5`` and M8 spacing),
-so keep the pitch exact. In the trial, 30 rows (8.1 um) below the row of
+(``runs/integration-1.rst``), and the trial of release 1.3 found the same on
+the GDS of that release. A pitch 9 nm wider gives 904 markers in the bottom
+20 um alone (``FIN.S.1``, ``WELL.S.2``, ``LIG.S.4-5`` and M8 spacing), so
+keep the pitch exact. In the trial, 30 rows (8.1 um) below the row of
 units and four rows above it gave room to route every unit pin with no
 overflow. Keep such a band at least four rows tall, because the tap step of
 the trial's router dropped bands of three rows or fewer beside a block.
