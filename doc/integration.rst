@@ -444,6 +444,26 @@ The unit's layout breaks the manual in these places:
   the cell gives it when placed alone. The marked gate crosses the cell's
   upper active, and the rule covers only gates that touch no active, so it
   does not apply either. Sign-off's DRC of the same layout passes.
+- Release 1.3 is a power ECO on the routed release 1.2 layouts. On its tile
+  the deck marks 18,077 places in 11 rules, against 17,542 in 10 for release
+  1.2 (``runs/kit-deck-3.rst``). Every marker that both releases share lies
+  in the same place, and every added one touches a cell or net of the ECO.
+  The router's ``M4.S.5`` and ``M5.S.5`` rose to 1,670 and 384, mostly on the
+  conversion inputs now routed through the hold gates, and
+  ``V5.M6.AUX.2`` rose to 6,708 with the 380 signal V5 of the ECO's routes.
+  The ten copies of the convert bit are the kit's DFFHQNx1, which brings one
+  ``LIG.S.4-5`` (which does not apply, as in the SDFHx cells) and one
+  ``V1.S.4`` per copy. The ``V1.S.4`` is real: the cell places two of its
+  own V1 26.9 nm apart at their corners, where section 3.13 of the manual
+  asks for 27 nm, and every DFFH register of the kit shows it. The three
+  ICGx5 branch gates each add a ``V0.S.1`` where the ICGx1 has one. In the
+  unit's top the ECO adds 18 ``V5.M6.AUX.2`` and 4 ``M5.S.5``, removes 4
+  ``M4.S.5`` and leaves every other rule as it was, over the 80 of 99
+  windows that hold the whole of the unit's ECO.
+  The whole release 1.3 unit shows 360,005 markers in 15 rules, 289,232 in
+  its tiles and 70,773 in the top (release 1.2: 351,427 in 14 rules,
+  280,672 and 70,755), where ``make kit-deck`` counts the tiles' bands with
+  the tile's own run.
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut

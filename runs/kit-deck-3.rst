@@ -374,11 +374,13 @@ change.
 Not checked
 -----------
 
-- The unit's run had not finished at 03:50 UTC, so its ``counts.tsv`` and
-  the 19 windows after ``full_079`` (the uppermost channels, the strips
-  beside them and the north channel with the 77 ``GATE.S.1``) were not
-  compared. The expected unit
-  counts above are inferred, not read.
+- The unit's run ended after this comparison, at 04:11 UTC. Its
+  ``counts.tsv`` gives 360,005 markers in 15 rules, 289,232 in the tiles
+  and 70,773 in the top, and matches the expected counts above rule for
+  rule (``V1.S.4`` 160, top ``V5.M6.AUX.2`` 9,779, ``M4.S.5`` 460,
+  ``M5.S.5`` 80, ``GATE.S.1`` 77 and ``GATE.ACTIVE.S.4`` 1 as in release
+  1.2). The 19 windows after ``full_079`` were counted but their markers
+  were not mapped to cells.
 - The mapping to nets reads the DEF's routing as drawn by the router. The
   kit cells' own shapes were checked only for the masters that the ECO
   added, alone and in the cuts named above.

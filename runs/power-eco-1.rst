@@ -137,14 +137,15 @@ registers of ``control_in``, were first clocked on the second level and
 stood 53 ps ahead of the mean arrival at SS, over sign-off's 45 ps; on the
 third level they stand within 25 ps.
 
-Tile power at TT on the workload, from the sign-off command's power check on
-an earlier ECO'd layout of this session (every slice's copies of the convert
-bit as DFFHQNx3, eight gates each) against the release run of release 1.2:
-3.435 to 3.228 mW (-0.207 mW). The leaf buffers behind the branch gates gave
--0.154 mW and the entry gates -0.033 mW, all other logic -0.086 mW, while the
-copies and their clock took +0.045 mW and the new hold buffers +0.017 mW.
-The cells that only the conversion reads drew 0.344 mW in release 1.2 and
-0.256 mW there. The release run gives the figures of record.
+Tile power at TT on the workload, from the sign-off command's power check,
+against the release run of release 1.2: 3.435 to 3.217 mW (-0.218 mW) on
+the layout kept. On an earlier ECO'd layout (copies of the convert bit as
+DFFHQNx3, one for every eight gates), which drew 3.228 mW, the leaf buffers
+behind the branch gates gave -0.154 mW and the entry gates -0.033 mW, all
+other logic -0.086 mW, while the copies and their clock took +0.045 mW and
+the new hold buffers +0.017 mW. The cells that only the conversion reads
+drew 0.344 mW in release 1.2 and 0.256 mW there. The release run gives the
+unit's figures of record (``runs/release-5.rst``).
 
 Not settled here: the unit's power target (8% below release 1.2) asks for
 about 0.28 mW a tile, and this ECO gives about 0.2 mW; slice 0's

@@ -243,3 +243,39 @@ record of its own beside this table.
      - 0
      - 0
      - 60,424 die, 123.984 x 487.350
+   * - :doc:`power-eco-1`
+     - msu_tile ECO on the layouts of release 1.2
+     - every slice held: -34 ps at SS into convert_out, 3 ps short after 580 SLVT swaps; slices 1 and 2 held, ECO stage done
+     - +1.6
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`power-eco-1`
+     - msu_tile and msu ECO'd, first whole sign-off
+     - msu_tile_eco PASS; msu_eco PASS but levels, which ran before the tile's run ended
+     - +1.6, +3.3
+     - 0
+     - +2.0, +2.1
+     - 0
+     - 0
+     - 3,015 and 60,424 die
+   * - :doc:`release-5`
+     - msu_tile_eco
+     - clean build, release 1.2 rebuilt and signed off, ECO, full sign-off, PASS
+     - +1.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`release-5`
+     - msu_eco
+     - clean build, ECO on the ECO'd tile's views, full sign-off, PASS
+     - +3.3
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
