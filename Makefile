@@ -13,6 +13,7 @@ include handoff.mk
 include integration.mk
 include eco.mk
 include tools/eco.mk
+include respin.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
