@@ -14,6 +14,8 @@ include integration.mk
 include eco.mk
 include tools/eco.mk
 include respin.mk
+include tools/respin.mk
+include respin_checks.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
