@@ -13,9 +13,6 @@ include handoff.mk
 include integration.mk
 include eco.mk
 include tools/eco.mk
-include respin.mk
-include tools/respin.mk
-include respin_checks.mk
 
 TILE_NETLIST ?= build/synth/msu_tile/msu_tile.v
 UNIT_NETLIST ?= build/synth/msu/msu.v
@@ -253,3 +250,8 @@ $(eval $(call level_endpoints,msu))
 
 # Release 1.3: the power ECO on release 1.2's layouts
 include eco_levels.mk
+
+# Release 1.4: the tile implemented again with the power change behind release 1.2's abstract
+include respin.mk
+include tools/respin.mk
+include respin_checks.mk
