@@ -239,3 +239,14 @@ doc/images/msu_eco.png: $(UNIT_ECO)/12_finish.def $(TILE_ECO)/msu_tile.lef flow/
 	@mkdir -p doc/images
 	DEF=$< IMAGE=$@ WIDTH=400 HIDDEN_LAYERS="M8 M9" MACRO_LEFS=$(TILE_ECO)/msu_tile.lef QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/image.tcl
+
+# Release 1.3 again from the same commit, outside make test and make signoff: its ECO'd levels, their
+# hand-off into build/handoff_1.3, the proof of the ECO'd tile's netlist and the checks of its patch.
+# The ECO'd levels' sign-off runs stay with eco-signoff-tile and eco-signoff-unit.
+.PHONY: release-1.3
+release-1.3:
+	$(MAKE) --no-print-directory eco-routed
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.3
+	$(MAKE) --no-print-directory equivalence-tile-eco
+	$(MAKE) --no-print-directory eco-rtl-checks
+	@echo "release-1.3: the ECO'd levels, their hand-off and their proofs passed"

@@ -1,16 +1,20 @@
 # Hand-off to the chip team
 
-# Release 1.3 is handed off from the ECO'd levels. Release 1.2 can be handed off again, from its own
-# levels into a folder of its own, with make handoff HANDOFF_RELEASE=1.2.
-HANDOFF_RELEASE ?= 1.3
+# Release 1.4 is handed off from its own levels. Releases 1.2 and 1.3 can be handed off again, each
+# into a folder of its own, with make handoff HANDOFF_RELEASE=1.2 or 1.3.
+HANDOFF_RELEASE ?= 1.4
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF = build/handoff_1.2
 HANDOFF_FROM_msu_tile = build/msu_tile
 HANDOFF_FROM_msu = build/msu
-else
-HANDOFF = build/handoff
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF = build/handoff_1.3
 HANDOFF_FROM_msu_tile = build/msu_tile_eco
 HANDOFF_FROM_msu = build/msu_eco
+else
+HANDOFF = build/handoff
+HANDOFF_FROM_msu_tile = build/msu_tile_respin
+HANDOFF_FROM_msu = build/msu_respin
 endif
 
 HANDOFF_WORK = $(HANDOFF)/work

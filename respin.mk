@@ -214,7 +214,7 @@ $(UNIT_RESPIN)/msu_%.lib: $(UNIT_RESPIN)/msu_%.raw.lib $(UNIT_RESPIN)/port_check
 respin-signoff-tile: $(RESPIN_TILE_NETLIST)
 	signoff run signoff/msu_tile_respin.toml -j $(SIGNOFF_JOBS)
 
-respin-signoff-unit: $(RESPIN_TILE_NETLIST)
+respin-signoff-unit: $(RESPIN_DIR)/synth/msu/msu.v
 	signoff run signoff/msu_respin.toml -j $(SIGNOFF_JOBS)
 
 # The project's own targets and checks on release 1.4's levels, each the release 1.2 target of the

@@ -15,23 +15,24 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: shift-power shift-power-fails timing-agreement timing-agreement-fails power-breakdown power-breakdown-fails
 
 # Rebuild release 1.2's levels, sign them off, then run every check of the project's own. Then build
-# the ECO'd levels of release 1.3 and do the same on them, unless they fail to build.
+# release 1.4's levels and do the same on them, unless they fail to build. Release 1.3's ECO'd
+# levels have a target of their own, make release-1.3.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
 SIGNOFF_STEPS = signoff-tile signoff-unit targets reset-x reset-x-fails scan-flush scan-flush-fails \
   floorplan-check floorplan-check-fails
-ECO_SIGNOFF_STEPS = eco-signoff-tile eco-signoff-unit eco-targets eco-scan-flush eco-scan-flush-fails \
-  eco-floorplan-check eco-floorplan-check-fails table-clock table-clock-fails
+RESPIN_SIGNOFF_STEPS = respin-signoff-tile respin-signoff-unit respin-targets respin-scan-flush respin-scan-flush-fails \
+  respin-floorplan-check respin-floorplan-check-fails respin-tree-arrivals respin-clock-arrival respin-clock-arrival-fails
 signoff_steps = for step in $(1); do echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done
 
 signoff:
 	$(MAKE) --no-print-directory routed
 	@failed=""; \
 	$(call signoff_steps,$(SIGNOFF_STEPS)); \
-	echo "signoff: eco-routed"; \
-	if $(MAKE) --no-print-directory eco-routed; then \
-	  $(call signoff_steps,$(ECO_SIGNOFF_STEPS)); \
+	echo "signoff: respin-routed"; \
+	if $(MAKE) --no-print-directory respin-routed; then \
+	  $(call signoff_steps,$(RESPIN_SIGNOFF_STEPS)); \
 	else \
-	  failed="$$failed eco-routed"; \
+	  failed="$$failed respin-routed"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

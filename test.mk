@@ -15,7 +15,7 @@ FLOORPLAN_FAILS ?= build/floorplan_fails
 
 # Everything that CI runs, in the order that fails soonest
 test: function reset-x reset-x-fails routed early routed-checks floorplan-check floorplan-check-fails scan-flush scan-flush-fails \
-  handoff equivalence equivalence-tile-eco
+  handoff equivalence equivalence-tile-respin
 	@echo "test: all checks passed"
 
 # Bench, coverage and mutants of both levels under the sign-off command
