@@ -306,3 +306,11 @@ respin-clock-arrival-fails: $(foreach corner,SS TT FF,$(RESPIN_ARRIVALS)/before/
 	! python3 scripts/check_clock_arrival.py --before $(RESPIN_ARRIVALS)/before --after $(RESPIN_ARRIVALS)/doctored/other
 	! python3 scripts/check_clock_arrival.py --before $(RESPIN_ARRIVALS)/before --after $(RESPIN_ARRIVALS)/doctored/bare
 	@echo "respin-clock-arrival-fails: the check failed on the late table, the late rest and the broken file, as it must"
+
+# Cells by threshold and hold buffers of the routed tiles of releases 1.2 and 1.4, and of release
+# 1.3's ECO'd tile once make release-1.3 has built it
+.PHONY: respin-tile-census
+respin-tile-census: build/msu_tile/12_finish.def $(TILE_RESPIN)/12_finish.def scripts/tile_census.py
+	python3 scripts/tile_census.py 1.2=build/msu_tile/12_finish.def \
+	  $(if $(wildcard $(TILE_ECO)/12_finish.def),1.3=$(TILE_ECO)/12_finish.def) 1.4=$(TILE_RESPIN)/12_finish.def \
+	  --out build/targets_respin/tile_census.tsv
