@@ -14,10 +14,12 @@ held, slice 0's too. The tile registers a copy of the convert bit for each
 slice (convert_enable[SLICES-1:0]) and ANDs each slice's accumulator rows and
 overlaps with it. The value and the operand copy load the result only when
 that bit is set, so every register keeps its next-state function. Slice 0's
-low sum is the tile's convert_out, which now reads 0 outside the conversion
-cycle; the slice 2 of the tile below reads it only in that cycle, when its own
-convert bit is set in the same cycle, so every register and every output of
-the unit keeps its release 1.2 function.
+low sum is the tile's convert_out. Outside the conversion cycle it keeps only
+the part from the unheld fold index and table entries, which changes when the
+overflow copy or a table entry is loaded, so it differs from release 1.2's
+there. Slice 2 of the tile below reads it only in the conversion cycle, when
+its own convert bit is set as well, so every register and every output of the
+unit keeps its release 1.2 function.
 
 Release 1.3 left slice 0 unheld because in its frozen placement the hold
 gate cost 34 ps at SS on the path to convert_out. Release 1.4 places the tile
