@@ -13,6 +13,9 @@ set branch_gate_master ICGx4_ASAP7_75t_SL
 set entry_gates {slice*.u_slice.table_entry*.u_entry_gate.u_icg}
 set entry_gate_master ICGx1_ASAP7_75t_SL
 
+# Slew in hand after the tree, percent of the limit
+set slew_margin 20
+
 # Root buffer of the tree where release 1.2 has it
 set root_buffer_place reference
 set tree_pin_at_root 1

@@ -95,6 +95,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 match_output_references
+
+# Repair slew with a margin. The branch gates stand by the tree's root, far from the decoders that
+# drive their enables, and a NOR3xp33 left slice 1's enable at 338 ps at SS on the routed wires,
+# over the 320 ps limit, where the placement's estimate had met it.
+repair_design -slew_margin $slew_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+match_output_references
 report_stage "clock tree"
 report_register_arrivals
 
