@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. The
 table keeps each fault that they could show, its fix and the test or run
 that covers it. Rows R1 to R9 come from the first review of the plan, rows
 S1 and S2 from a second one, and rows E1 to E5 from the review of the power
-ECO of release 1.3. A row whose cover is still to run says so.
+ECO of release 1.3. The second table keeps the review of the release 1.4
+plan, the tile implemented again with the power change, whose rows R1 to R4
+are its own. A row whose cover is still to run says so.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +99,36 @@ ECO of release 1.3. A row whose cover is still to run says so.
      - serious
      - No hold at the top: its conversion draws 1.1 uW at TT in release 1.2's power breakdown. Such a hold would take digit_from_top on the x47 branch alone.
      - make eco-bench (the locked testbench on the patched RTL) and the unit's equivalence.
+
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The branch gates stay ICGx1 LVT, since the clock gate wrapper instantiates that cell, synthesis keeps it and the flow bars every ICG from sizing. At +53 to +70 ps on the table registers at SS, the tree either leaves the table late or makes every register late.
+     - serious
+     - The tile's clock tree step sizes the three branch gates to ICGx4 SLVT, and takes the 78 table entry gates behind them to ICGx1 SLVT, which wins back the branch gate's delay on the table's clock. The tree then balances the table against the rest itself, and the root buffer is placed where release 1.2 has it. With the entry gates left LVT, every register came 8 ps later at SS than in release 1.2.
+     - make respin-tree-arrivals on the placed tree and make respin-clock-arrival on the routed tile at SS, TT and FF, with the failing case make respin-clock-arrival-fails; tile skew and insertion in sign-off.
+   * - R2
+     - Slice 0's hold lands on the path to convert_out, which had no room in release 1.3's frozen placement, and without slice 0 the power target is out of reach.
+     - serious
+     - Slice 0 is held, and the split of the conversion budget is to be derived again from the new tile's own paths if the low-sum side misses its 500 ps. It did not: placed again, the path to convert_out meets the release 1.2 split at SS, so the budget stays as it was.
+     - Sign-off setup at SS of the tile (convert_out) and of the flat unit, and leakage at SS by threshold in make respin-power-breakdown.
+   * - R3
+     - CI is already over its aim, and the plan adds another tile build.
+     - serious
+     - make test builds release 1.2's and release 1.4's levels; release 1.3's ECO'd levels, their hand-off and their proofs move to make release-1.3, which the release run runs once.
+     - CI's time in the release record.
+   * - R4
+     - One mean over all registers can hide an offset between the table registers, 72% of the tile's, and the rest, which scan hops turn into hold buffers at FF.
+     - minor
+     - The table registers' mean and all registers' mean are targets of their own, each within 5 ps of release 1.2's at every corner.
+     - make respin-clock-arrival and make respin-tree-arrivals, and the tile's hold buffers against releases 1.2 and 1.3 in make respin-tile-census.
