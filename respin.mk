@@ -314,3 +314,16 @@ respin-tile-census: build/msu_tile/12_finish.def $(TILE_RESPIN)/12_finish.def sc
 	python3 scripts/tile_census.py 1.2=build/msu_tile/12_finish.def \
 	  $(if $(wildcard $(TILE_ECO)/12_finish.def),1.3=$(TILE_ECO)/12_finish.def) 1.4=$(TILE_RESPIN)/12_finish.def \
 	  --out build/targets_respin/tile_census.tsv
+
+# Layout pictures of release 1.4's levels, as for release 1.2
+.PHONY: respin-images
+respin-images: doc/images/msu_tile_respin.png doc/images/msu_respin.png
+
+doc/images/msu_tile_respin.png: $(TILE_RESPIN)/12_finish.def flow/image.tcl
+	@mkdir -p doc/images
+	DEF=$< IMAGE=$@ WIDTH=1200 HIDDEN_LAYERS="M7 M8 M9" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+doc/images/msu_respin.png: $(UNIT_RESPIN)/12_finish.def $(TILE_RESPIN)/msu_tile.lef flow/image.tcl
+	@mkdir -p doc/images
+	DEF=$< IMAGE=$@ WIDTH=400 HIDDEN_LAYERS="M8 M9" MACRO_LEFS=$(TILE_RESPIN)/msu_tile.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl

@@ -201,6 +201,12 @@ and operand registers.
    * - total, with 27 ps of uncertainty
      - 900
 
+Release 1.4 holds slice 0's conversion inputs at 0 outside the conversion
+cycle, so an AND gate enabled by a copy of the convert bit stands on the
+path to ``convert_out``. Placed again with the gates beside their loads, the
+tile meets the 500 ps of the low-sum side with the rest of the split
+unchanged, so the split of release 1.2 stands.
+
 The carry of each slice stays in that slice, so no loop runs through two
 tiles. The first version of the conversion sent the carry of slice 2 south
 and the finished coefficient back north, a loop of two tiles that missed by
