@@ -29,6 +29,21 @@ msu_eco,squaring_cycles_over_bound,0
 msu_eco,synth_cells,5419
 msu_eco,timed_endpoints,22621
 msu_eco,wire_length_um,65537.3
+msu_respin,bench_bits_per_pass,22
+msu_respin,bench_cycles_per_squaring,100
+msu_respin,cell_area_um2,1099.36
+msu_respin,core_area_um2,60356.7
+msu_respin,die_area_um2,60423.6
+msu_respin,excepted_endpoints,0
+msu_respin,exceptions,2
+msu_respin,hold_slack_ns,0.00205
+msu_respin,period_ns,0.9
+msu_respin,power_mw,50.5635
+msu_respin,setup_slack_ns,0.002409
+msu_respin,squaring_cycles_over_bound,0
+msu_respin,synth_cells,5420
+msu_respin,timed_endpoints,22621
+msu_respin,wire_length_um,65358.1
 msu_tile,bench_bits_per_pass,22
 msu_tile,bench_cycles_per_squaring,100
 msu_tile,cell_area_um2,2359.79
@@ -57,3 +72,17 @@ msu_tile_eco,setup_slack_ns,0.001611
 msu_tile_eco,synth_cells,13376
 msu_tile_eco,timed_endpoints,15321
 msu_tile_eco,wire_length_um,85467.4
+msu_tile_respin,bench_bits_per_pass,22
+msu_tile_respin,bench_cycles_per_squaring,100
+msu_tile_respin,cell_area_um2,2361.01
+msu_tile_respin,core_area_um2,2949.83
+msu_tile_respin,die_area_um2,3015.38
+msu_tile_respin,excepted_endpoints,0
+msu_tile_respin,exceptions,2
+msu_tile_respin,hold_slack_ns,0.002035
+msu_tile_respin,period_ns,0.9
+msu_tile_respin,power_mw,3.07049
+msu_tile_respin,setup_slack_ns,0.001612
+msu_tile_respin,synth_cells,13641
+msu_tile_respin,timed_endpoints,15309
+msu_tile_respin,wire_length_um,87570.9
