@@ -221,9 +221,10 @@ respin-signoff-unit: $(RESPIN_DIR)/synth/msu/msu.v
 # same name run on release 1.4's folders, with results in build/targets_respin. A miss that stays
 # open is listed in signoff/pending under the target's name here (respin-flat-timing, for example).
 RESPIN_TARGETS_DIR = build/targets_respin
-RESPIN_CHECKS = targets scan-flush scan-flush-fails floorplan-check floorplan-check-fails timing-agreement \
+RESPIN_CHECKS = targets scan-flush scan-flush-fails floorplan-check timing-agreement \
   timing-agreement-fails power-breakdown power-breakdown-fails
 RESPIN_TARGET_VARIABLES = TARGETS_DIR=$(RESPIN_TARGETS_DIR) TARGET_SIGNOFF=$(RESPIN_TARGETS_DIR)/signoff \
+  TARGET_PLACED_TILE=$(TILE_RESPIN)/7_place.def \
   TARGET_TILE=$(TILE_RESPIN) TARGET_UNIT=$(UNIT_RESPIN) STAGE_DATABASES=$(RESPIN_TARGETS_DIR)/stages \
   SCAN_TILE_NETLIST=$(TILE_RESPIN)/12_finish.v SCAN_UNIT_NETLIST=$(UNIT_RESPIN)/12_finish.v \
   SHIFT_POWER_DIR=$(RESPIN_TARGETS_DIR)/shift_power SHIFT_ACTIVITY=$(RESPIN_TARGETS_DIR)/shift_power/shift.saif \
@@ -232,6 +233,12 @@ RESPIN_TARGET_VARIABLES = TARGETS_DIR=$(RESPIN_TARGETS_DIR) TARGET_SIGNOFF=$(RES
 .PHONY: $(addprefix respin-,$(RESPIN_CHECKS))
 $(addprefix respin-,$(RESPIN_CHECKS)): respin-%: respin-target-links
 	$(MAKE) --no-print-directory $* $(RESPIN_TARGET_VARIABLES)
+
+# The floorplan check's failing cases. The odd inverter pair is broken into release 1.2's finished
+# tile, since no scan path of release 1.4's tile runs through a pair of inverters.
+.PHONY: respin-floorplan-check-fails
+respin-floorplan-check-fails:
+	$(MAKE) --no-print-directory floorplan-check-fails $(RESPIN_TARGET_VARIABLES) TARGET_TILE=build/msu_tile
 
 # Link release 1.4's sign-off runs and stage databases under release 1.2's level names, which the
 # power scripts look for. The tile's stages are all its own; the unit's are release 1.2's up to

@@ -10,6 +10,7 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 TARGET_TILE ?= build/msu_tile
 TARGET_UNIT ?= build/msu
 FLOORPLAN_FAILS ?= build/floorplan_fails
+TARGET_PLACED_TILE ?= build/msu_tile/7_place.def
 
 .PHONY: test function early routed-checks floorplan-check floorplan-check-fails
 
@@ -39,9 +40,9 @@ routed-checks: build/msu_tile/msu_tile.gds build/msu/msu.gds
 	done
 
 # Floorplan and scan targets: utilization as placed, the rest on the finished layouts
-floorplan-check: build/msu_tile/7_place.def $(TARGET_TILE)/12_finish.def $(TARGET_UNIT)/12_finish.def \
+floorplan-check: $(TARGET_PLACED_TILE) $(TARGET_TILE)/12_finish.def $(TARGET_UNIT)/12_finish.def \
   $(TARGET_TILE)/msu_tile.lef
-	python3 scripts/check_floorplan.py --level msu_tile --def build/msu_tile/7_place.def \
+	python3 scripts/check_floorplan.py --level msu_tile --def $(TARGET_PLACED_TILE) \
 	  --lef $(TILE_LEFS) --utilization 72 --utilization-tolerance 5 --aspect 4 6 --pin-layer M5 --chains 8 \
 	  --settings flow/msu_tile.tcl --top-layer M6
 	python3 scripts/check_floorplan.py --level msu_tile --def $(TARGET_TILE)/12_finish.def \
