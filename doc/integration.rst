@@ -9,18 +9,27 @@ abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
 ``msu_FF.lib`` alone. The hand-off page lists the files and how they are
 rebuilt.
 
-This page describes release 1.3, a power ECO of release 1.2 (commit
-``2c3190c``). A scripted ECO stage changed the routed layouts of both levels
-(``runs/power-eco-1.rst``), while the ports, pins, outlines and LEF
-abstracts stayed those of release 1.2. The views, the abstract and the
-constraints are those that ``make handoff`` of the release run wrote into
-``build/handoff/``. The other figures come from the sign-off runs of the
-ECO'd levels (``build/signoff/msu_tile_eco/``, ``build/signoff/msu_eco/``)
-and from ``make eco-targets``, which runs the targets named on this page on
-the ECO'd levels into ``build/targets_eco/``. Where a figure was not
-measured again on release 1.3, the text names the run it comes from, the
-release 1.2 run (``runs/release-4.rst``) or the release 1.1 run
-(``runs/release-2.rst``).
+This page describes release 1.4. Its tile is placed and routed again from
+the patched RTL (``eco/respin.patch``) behind the outline, pins and pin order
+of release 1.2 (commit ``2c3190c``), and its unit is release 1.2's routed
+unit, timed again on the new tile's views (``runs/respin-1.rst``). The ports,
+pins, outlines and LEF abstracts of both levels are equal to release 1.2's.
+``make handoff`` writes the views, the abstract and the constraints into
+``build/handoff/`` from ``build/msu_tile_respin/`` and ``build/msu_respin/``.
+The other figures come from the sign-off runs of release 1.4's levels
+(``build/signoff/msu_tile_respin/``, ``build/signoff/msu_respin/``, layouts
+of commit ``06ae358``) and from ``make respin-targets``, which runs the
+targets named on this page on those levels into ``build/targets_respin/``.
+The integration trial of release 1.4 is part of its release run
+(``runs/release-6.rst``). Where a figure was not measured again on release
+1.4, the text names the run it comes from: the release 1.3 run
+(``runs/release-5.rst``), the release 1.2 run (``runs/release-4.rst``) or the
+release 1.1 run (``runs/release-2.rst``).
+
+If you still place an earlier release, ``make handoff HANDOFF_RELEASE=1.3``
+(or ``make release-1.3``, which builds that release first) writes release
+1.3 into ``build/handoff_1.3/``, and ``make handoff HANDOFF_RELEASE=1.2``
+writes release 1.2 into ``build/handoff_1.2/``.
 
 Placing the unit
 ----------------
@@ -306,12 +315,12 @@ DRC with the kit's deck
 
 If you run the kit's KLayout deck (the ASAP7 platform's DRC runset,
 ``asap7.lydrc``) over your chip, it marks the unit's own layout in some
-393,000 places, although the unit passed its sign-off DRC. Sign-off runs the
-same deck but fails only on rules that stock ASAP7 blocks keep (the sign-off
-command's help, decks, section ASAP7), and every rule in the table below is
-one that they break too. Each rule was held against the ASAP7 PDK Design Rule
-Manual, PDK Release 1p7 (the manual below, cited by section), to tell the
-markers of the unit's layout from those of the kit.
+360,000 places (release 1.3), although the unit passed its sign-off DRC.
+Sign-off runs the same deck but fails only on rules that stock ASAP7 blocks
+keep (the sign-off command's help, decks, section ASAP7), and every rule in
+the table below is one that they break too. Each rule was held against the
+ASAP7 PDK Design Rule Manual, PDK Release 1p7 (the manual below, cited by
+section), to tell the markers of the unit's layout from those of the kit.
 
 Release 1.2 keeps the grid scripts and router rules of release 1.1, and its
 layouts were not counted. The table counts the markers on the GDS of release
@@ -438,7 +447,7 @@ The unit's layout breaks the manual in these places:
   place no two ties a site apart. A north fence that starts at the channel's
   second row (``flow/unit_floorplan.tcl``) leaves fill alone in the lowest
   row, and a trial on the release 1.2 layout left no marker
-  (``runs/kit-deck-2.rst``). The frozen floorplan of releases 1.2 and 1.3
+  (``runs/kit-deck-2.rst``). The frozen floorplan of releases 1.2 to 1.4
   keeps the fence as it is. The one ``GATE.ACTIVE.S.4`` lies inside the
   unit's only AO211x2_ASAP7_75t_SL, which repair chose in release 1.2, and
   the cell gives it when placed alone. The marked gate crosses the cell's
@@ -464,6 +473,14 @@ The unit's layout breaks the manual in these places:
   its tiles and 70,773 in the top (release 1.2: 351,427 in 14 rules,
   280,672 and 70,755), where ``make kit-deck`` counts the tiles' bands with
   the tile's own run.
+- Release 1.4 places and routes the tile anew. On its tile the deck marks
+  18,082 places in 10 rules, the rules of release 1.2, against 18,077 in 11
+  for release 1.3 (``runs/kit-deck-4.rst``, on the hand-off GDS of the
+  layouts of commit ``06ae358``). The ``V1.S.4`` of release 1.3 is gone,
+  because the three copies of the convert bit in each tile are scan flops
+  (SDFHx1) like the other registers, and ``LIG.S.4-5`` rose by three with
+  them. The router's ``M4.S.5`` and ``M5.S.5`` fell to 1,558 and 374, and
+  ``V5.M6.AUX.2`` rose to 6,844. The release 1.4 unit shows @KITUNIT@.
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut
@@ -477,33 +494,54 @@ The unit's layout breaks the manual in these places:
   needs the rules in a run-time copy of the LEF and routing again, which was
   not tried.
 
-.. list-table:: Markers of the kit's deck on the tile, releases 1.1 and 1.2
+.. list-table:: Markers of the kit's deck on the tile, releases 1.1 to 1.4
    :header-rows: 1
 
    * - rule
      - 1.1
      - 1.2
+     - 1.3
+     - 1.4
    * - ``V2.M3.AUX.2``
      - 2,089
      - 0
+     - 0
+     - 0
    * - ``V4.M5.AUX.2``
+     - 4,178
+     - 4,178
      - 4,178
      - 4,178
    * - ``V5.M6.AUX.2``
      - 6,537
      - 6,328
+     - 6,708
+     - 6,844
    * - ``M4.S.3``, ``M4.S.4``, ``M4.S.5``
      - 19, 15, 1,538
      - 15, 13, 1,566
+     - 11, 9, 1,670
+     - 13, 11, 1,558
    * - ``M5.S.5``
      - 404
      - 348
+     - 384
+     - 374
    * - ``M1.S.2``, ``LIG.S.4-5``, ``LIG.LISD.S.7``, ``V0.S.1``
      - 2,417, 2,390, 156, 131
      - 2,417, 2,390, 156, 131
+     - 2,417, 2,400, 156, 134
+     - 2,421, 2,393, 156, 134
+   * - ``V1.S.4``
+     - 0
+     - 0
+     - 10
+     - 0
    * - all
      - 19,874 in 11 rules
      - 17,542 in 10 rules
+     - 18,077 in 11 rules
+     - 18,082 in 10 rules
 
 The other markers are not the unit's to fix. ``M1.S.2``, ``LIG.S.4-5``,
 ``LIG.LISD.S.7`` and ``V0.S.1`` lie in the kit's SDFHx1 to SDFHx3, TIELOx1 and
@@ -596,25 +634,26 @@ M6 pins and the unit over the whole length of each M9 pin.
      - VDD
      - VSS
    * - tile, sign-off
-     - 0.221%
-     - 0.307%
-   * - unit from its M9 pins to the tile pins, each tile at 3.217 mW, sign-off
-     - 0.673%
-     - 0.602%
+     - 0.242%
+     - 0.313%
+   * - unit from its M9 pins to the tile pins, each tile at 3.382 mW, sign-off
+     - 0.682%
+     - 0.580%
    * - tile and unit together
-     - 0.894%
-     - 0.909%
+     - 0.924%
+     - 0.893%
    * - left to your chip
-     - 2.106% (14.7 mV)
-     - 2.091% (14.6 mV)
+     - 2.076% (14.5 mV)
+     - 2.107% (14.7 mV)
 
-The unit's worst points lie on its clock tree, the trunk buffer
-``clk_half_7`` at (48.168, 224.1) um on VDD and the branch buffer
-``clk_pair_9`` at (47.844, 282.69) um on VSS. The unit's analysis counts
-each tile's current from the power in the tile's views, which comes from the
-tile's own sign-off run. Because the unit is analysed with each M9 pin held
-at the supply along its whole length, any drop along the pins between your
-Pad straps falls in your share.
+The unit's worst point on both rails is the clock trunk buffer
+``clk_half_7`` at (48.168, 224.1) um. The unit's analysis counts each tile's
+current from the power in the tile's views. The unit's sign-off run above
+read tile views that still carried the power of release 1.2's views
+(``flow/view_power.tsv``, 3.382 mW a tile), 10% above the new tile's own
+3.071 mW, so the unit's share in the table is slightly pessimistic. Because
+the unit is analysed with each M9 pin held at the supply along its whole
+length, any drop along the pins between your Pad straps falls in your share.
 
 Power per unit
 ~~~~~~~~~~~~~~
@@ -626,10 +665,10 @@ tile 15 in the same run, and each of the sixteen tiles counts with it.
 ``python3 scripts/unit_power.py`` repeats that analysis in OpenSTA at SS, TT
 and FF, with the final netlists, the extracted parasitics and the activity
 files of the sign-off runs. The unit's session reads the tile views with
-their power taken out, so that the top is counted alone. On the ECO'd
+their power taken out, so that the top is counted alone. On release 1.4's
 levels it gave the sign-off figures of the tile and the top at TT exactly
-(``build/targets_eco/unit_power/summary.tsv``), and the table below is from
-that run.
+(``build/targets_respin/unit_power/summary.tsv``), and the table below is
+from that run.
 
 .. list-table:: Power at the workload's activity, 1.11 GHz (mW)
    :header-rows: 1
@@ -642,26 +681,26 @@ that run.
      - unit, total
      - unit, energy per cycle
    * - SS, 0.63 V, 100 C
-     - 2.667 / 0.298
-     - 1.263 / 0.127
-     - 43.94
-     - 4.90
-     - 48.83
-     - 39.54 pJ
+     - 2.524 / 0.273
+     - 1.204 / 0.126
+     - 41.59
+     - 4.49
+     - 46.08
+     - 37.43 pJ
    * - TT, 0.70 V, 25 C
-     - 3.179 / 0.038
-     - 1.498 / 0.015
-     - 52.35
-     - 0.62
-     - 52.98
-     - 47.12 pJ
+     - 3.036 / 0.034
+     - 1.422 / 0.015
+     - 50.00
+     - 0.56
+     - 50.56
+     - 45.00 pJ
    * - FF, 0.77 V, 0 C
-     - 4.211 / 0.022
-     - 2.004 / 0.009
-     - 69.38
-     - 0.37
-     - 69.74
-     - 62.44 pJ
+     - 4.015 / 0.020
+     - 1.905 / 0.009
+     - 66.14
+     - 0.33
+     - 66.47
+     - 59.52 pJ
 
 The unit is sixteen tiles and the top. Dynamic power is internal and
 switching power together, and the energy per cycle is the unit's dynamic
@@ -675,24 +714,57 @@ whole cycle and whose falling edge carries none. A comment above the cell
 names the workload, the sign-off runs, the corner and the 1.11 GHz clock. A
 power analysis of your chip on the views that clocks ``clk`` at 900 ps then
 reports each unit as a macro with the table's dynamic power as internal power
-and the table's leakage. In OpenSTA, one unit on its TT view gives 52.355 mW
-and 0.624 mW, and ``make view-power`` checks all three corners in this way
+and the table's leakage. In OpenSTA, one unit on its TT view gives 49.999 mW
+and 0.565 mW, and ``make view-power`` checks all three corners in this way
 against a fresh run of the script. The tile's views carry the tile's figures
 in the same way, so a power analysis of the unit's netlist on the tile views
 gives sixteen tiles and the top. The power check of sign-off reads the tile
-views of the unit in this way, and counts each tile at 3.217 mW at TT, the
-figure of the ECO'd tile's own sign-off run. The views of release 1.3 take
-their power from the sign-off runs of the ECO'd levels themselves, so the
-unit's views give the table above at each corner. In release 1.2 they held
-the figures of earlier tile layouts and lay 1.5% to 2.0% under the release's
-own power.
+views of the unit in this way, and counts each tile at 3.071 mW at TT, the
+figure of the tile's own sign-off run. The views of releases 1.3 and 1.4
+take their power from the sign-off runs of their own levels, so the unit's
+views give the table above at each corner. In release 1.2 they held the
+figures of earlier tile layouts and lay 1.5% to 2.0% under the release's own
+power.
 
-Release 1.2 drew 56.39 mW at TT and leaked 4.44 mW at SS. The branch clock
-gates and the held conversion inputs of release 1.3 take 2.69 mW off the
-clock tree and 1.36 mW off the conversion at TT
-(``make eco-power-breakdown``), and the unit leaks 0.46 mW more at SS,
-mostly in the SLVT cells of the ECO's setup repair. The power ECO is
-recorded in ``runs/power-eco-1.rst``.
+The unit draws 50.56 mW at TT, 10.3% less than release 1.2 (56.39 mW) and
+4.6% less than release 1.3 (52.98 mW). It leaks 4.493 mW at SS, 1.3% more
+than release 1.2 (4.435 mW) and 8.3% less than release 1.3 (4.897 mW). The
+branch clock gates and the held conversion inputs of all three slices take
+the clock tree and the conversion down, while the accumulate trees draw a
+little more. The table gives these groups from
+``make respin-power-breakdown`` for release 1.4 and from
+``make power-breakdown`` and ``make eco-power-breakdown`` of release 1.3's
+run (``runs/release-5.rst``) for releases 1.2 and 1.3. The re-spin of the
+tile is recorded in ``runs/respin-1.rst`` and release 1.3's power ECO in
+``runs/power-eco-1.rst``.
+
+.. list-table:: Unit power by group at TT, workload (mW)
+   :header-rows: 1
+
+   * - group
+     - 1.2
+     - 1.3
+     - 1.4
+   * - clock tree, the gates included
+     - 11.50
+     - 8.81
+     - 8.00
+   * - conversion and operand copy
+     - 7.27
+     - 5.91
+     - 4.49
+   * - accumulate trees and tile chain
+     - 14.62
+     - 14.76
+     - 15.20
+   * - flop clock pins
+     - 5.64
+     - 5.87
+     - 5.69
+   * - unit
+     - 56.39
+     - 52.98
+     - 50.56
 
 The dynamic power scales with the clock you give ``clk``, because the energy
 is counted once per cycle. It assumes the workload in every cycle, so an idle
@@ -700,13 +772,13 @@ unit with a running clock draws less than the views say, and a unit whose
 clock you stop is left with its leakage. Your own wires to the unit's pins
 are not in the figures, and your analysis counts them from your drivers.
 
-The figures are in ``flow/view_power_eco.tsv``, which the views of release
-1.3 are written from (``flow/view_power.tsv`` holds release 1.2's). After
-new sign-off runs of both ECO'd levels, ``make eco-view-power-table`` writes
-it again, with the commits of the layouts that the runs judged given as
-``LAYOUT_COMMITS`` (``80b1502`` for both levels of release 1.3), and
-``make view-power`` fails on views that are more than 5% away from those
-runs.
+The figures are in ``flow/view_power_respin.tsv``, which the views of
+release 1.4 are written from (``flow/view_power_eco.tsv`` holds release
+1.3's and ``flow/view_power.tsv`` release 1.2's). After new sign-off runs of
+both levels, ``make respin-view-power-table`` writes it again, with the
+commits of the layouts that the runs judged given as ``LAYOUT_COMMITS``
+(``06ae358`` for both levels of release 1.4), and ``make view-power`` fails
+on views that are more than 5% away from those runs.
 
 Power in scan shift
 ~~~~~~~~~~~~~~~~~~~
@@ -714,11 +786,11 @@ Power in scan shift
 In scan shift at 200 MHz, with random data in all eight chains and every
 clock gate open, the unit draws less than in the workload at every corner.
 ``make shift-power`` simulates 10,000 shift cycles of the final netlists,
-takes the activity of the last 5,000, which pass more than a whole chain
-through every chain, and times the flat unit with the tiles' netlists and
-the parasitics of both levels in the ``shift`` mode. The table is from
-``make eco-targets`` on the ECO'd netlists. The figures leave out glitches,
-capture cycles and peak current, and the views do not carry them.
+takes the activity of the last 5,000, about the length of one chain (4,995
+to 5,011 flops), and times the flat unit with the tiles' netlists and the
+parasitics of both levels in the ``shift`` mode. The table is from
+``make respin-targets`` on release 1.4's netlists. The figures leave out
+glitches, capture cycles and peak current, and the views do not carry them.
 
 .. list-table:: Power in scan shift at 200 MHz (mW)
    :header-rows: 1
@@ -729,24 +801,24 @@ capture cycles and peak current, and the views do not carry them.
      - unit, total
      - of the dynamic, sixteen tiles
    * - SS, 0.63 V, 100 C
-     - 40.41
-     - 3.70
-     - 44.11
-     - 39.17
+     - 39.63
+     - 3.50
+     - 43.12
+     - 38.40
    * - TT, 0.70 V, 25 C
-     - 48.73
-     - 0.47
-     - 49.20
-     - 47.23
+     - 48.08
+     - 0.44
+     - 48.52
+     - 46.60
    * - FF, 0.77 V, 0 C
-     - 64.32
-     - 0.28
-     - 64.60
-     - 62.34
+     - 63.27
+     - 0.26
+     - 63.53
+     - 61.32
 
-The branch clock gates of release 1.3 take ``scan_en`` as their test
-enable, so they are open in shift like every other clock gate, and the
-unit draws 49.20 mW at TT in shift against 47.80 mW in release 1.2.
+The branch clock gates take ``scan_en`` as their test enable, so they are
+open in shift like every other clock gate. The unit draws 48.52 mW at TT in
+shift, against 47.80 mW in release 1.2 and 49.20 mW in release 1.3.
 
 Clocks and resets
 -----------------
@@ -769,36 +841,41 @@ copies have the same tree, so you balance your tree to their ``clk`` pins.
      - flat, earliest early / latest late arrival
      - mean arrival at the unit's registers, core_clk / axi_clk
    * - SS
-     - 317.6 / 384.5
-     - 301.7 / 403.8
-     - 307.7 / 411.2
+     - 317.6 / 377.8
+     - 301.7 / 396.7
+     - 307.6 / 404.5
      - 353.8 / 344.4
    * - TT
-     - 240.3 / 306.5
-     - 228.3 / 321.9
-     - 230.9 / 325.9
-     - 262.3 / 253.9
+     - 240.3 / 301.1
+     - 228.3 / 316.2
+     - 230.9 / 320.4
+     - 262.3 / 254.0
    * - FF
-     - 192.4 / 267.3
-     - 182.8 / 280.7
-     - 183.9 / 283.1
+     - 192.4 / 261.7
+     - 182.8 / 274.8
+     - 183.9 / 277.2
      - 210.0 / 202.3
 
 The view figures are from the hand-off views. The flat figures are from
-``build/targets_eco/flat_*/clock.tsv`` of ``make eco-targets``, which timed
-the unit with the tiles' netlists and parasitics over all 40,092 registers.
-They include the BUFx4f_ASAP7_75t_L that the unit's constraints put on
-``clk``, and with the 5% derates the views lie within 7.5 ps of them. The
-mean arrivals are the figures ``clock_arrival_*_func_*_ns`` of the unit's
-sign-off run.
+``build/targets_respin/flat_*/clock.tsv`` of ``make respin-targets``, which
+timed the unit with the tiles' netlists and parasitics over all 39,980
+registers. They include the BUFx4f_ASAP7_75t_L that the unit's constraints
+put on ``clk``, and with the 5% derates the views lie within 7.8 ps of them.
+The mean arrivals are the figures ``clock_arrival_*_func_*_ns`` of the
+unit's sign-off run.
 
-Release 1.3 puts three branch clock gates on each tile's clock input, which
-add 6.6 fF there. They sit behind the unit's tree, so the load on ``clk`` is
-that of release 1.2, but every register in the tiles now sees its clock
-later. The latest arrival grew by 6.9 ps at SS in the views (377.6 ps in
-release 1.2) and by 6.9 ps flat (404.3 ps), while the earliest arrival and
-the mean arrival at the unit's own registers stayed within 0.1 ps of
-release 1.2.
+In release 1.4 each tile's clock pin drives one root buffer, placed where
+release 1.2 has it, and the three branch clock gates of the table sit behind
+it in the tile's own tree. The tile's clock pin has 4.84, 5.03 and 5.33 fF
+at SS, TT and FF in its views, 0.14 fF less than in release 1.2. On the
+routed tile the mean clock arrival of the table registers lies +1.3, +0.4 and
+-0.3 ps from release 1.2's at SS, TT and FF, and that of all its registers
++1.6, +0.7 and +0.1 ps (``make respin-clock-arrival``). The latest arrival at
+SS is 377.8 ps in the views and 404.5 ps flat (release 1.2: 377.6 and
+404.3 ps), and the earliest arrival and the mean arrival at the unit's own
+registers stay within 0.1 ps of release 1.2's. Release 1.3 had its branch
+gates on each tile's clock input, 6.6 fF more there, which put its latest
+arrival at SS 6.9 ps later than release 1.2's, in the views and flat.
 
 The unit's port budgets count from the mean arrival, 354 ps at SS, 262 ps at
 TT and 210 ps at FF. Clock the fabric's registers that talk to a unit at the
@@ -813,9 +890,10 @@ earliest arrival no unit port missed hold.
 
 Hang each copy's ``clk`` and the registers that talk to it on one tap of your
 tree, and delay the registers from that tap, so that the derates fall only on
-the unit's tree and your delay. In the trial, a line of buffers set at SS
-tracked the unit's tree at FF (310 ps at SS, 183 ps at FF). The views state
-a minimum period of 895.3 ps at SS on ``clk`` (894.8 ps in release 1.2).
+the unit's tree and your delay. In the trial of release 1.3, a line of
+buffers set at SS tracked the unit's tree at FF (310 ps at SS, 183 ps at FF).
+The views state a minimum period of 896.1 ps at SS on ``clk`` (894.8 ps in
+release 1.2, 895.3 ps in release 1.3).
 
 AXI clock enable
 ~~~~~~~~~~~~~~~~
@@ -915,10 +993,10 @@ The file sets the clock ideal at the unit's ``clk`` pin and counts every
 port delay from there. On your chip the port delays come from your own
 registers, clocked by your tree at about the unit's earliest register arrival
 (Core clock). Read alone, the file shows what an unbalanced tree would do. In
-``make eco-targets`` it left the unit on its views at SS with setup slack of
--104 ps at ``irq``, -18 ps at ``scan_out`` and -31 ps at the AXI outputs,
-and hold slack of -284 ps at the AXI inputs, as in release 1.2. Each of
-these moves by the fabric's clock arrival once your tree is built.
+``make respin-targets`` it left the unit on its views at SS with setup slack
+of -104 ps at ``irq``, -18 ps at ``scan_out`` and -31 ps at the AXI outputs,
+and hold slack of -284 ps at the AXI inputs, as in releases 1.2 and 1.3.
+Each of these moves by the fabric's clock arrival once your tree is built.
 
 Set the clock propagated on your chip even where it is ideal at ``clk``.
 With an ideal clock, OpenSTA takes the views' clock tree path off each check
@@ -958,17 +1036,21 @@ stopped or at the shift period.
      - at-speed capture, ``irq`` low
 
 There are eight chains. Each enters tile 0 from ``scan_in`` on the north
-edge, passes south through all sixteen tiles, 298 or 299 flops in each, and
+edge, passes south through all sixteen tiles, 299 or 300 flops in each, and
 ends in flops of the control region before ``scan_out`` on the south edge.
 Every scan flop is an SDFH, whose only output is QN, and chains of odd length
 give out the complement of what was shifted in. The lengths and polarities
-are from the scan flush bench on the final netlists of release 1.2
-(``tests/scan/scan_flush_tb.sv``, PASS), and the tile's share from
-``scripts/check_floorplan.py`` on the tile's finished layout. The end flops
-were traced in the same netlists. The ECO of release 1.3 left the chains as
-they were. The flush that ``make eco-targets`` runs on the ECO'd netlists
-for the shift power gave the same lengths and polarities, and every scan
-flop of both levels has the same predecessor as in release 1.2.
+are from the scan flush bench (``tests/scan/scan_flush_tb.sv``, PASS) that
+``make respin-targets`` runs on the final netlists of release 1.4 for the
+shift power. The tile's share and the end flops were traced in the same
+netlists.
+
+The tile of release 1.4 is stitched anew, so most first flops in tile 0
+differ from those of earlier releases. Its three copies of the convert bit
+are scan flops, and the new stitching puts one more flop of each tile into
+chains 2, 3 and 6. These chains are 16 flops longer than in releases 1.2 and
+1.3 and keep their polarity. The control region's part of each chain and its
+last flop are those of release 1.2.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -986,32 +1068,32 @@ flop of both levels has the same predecessor as in release 1.2.
    * - 1
      - 4,995 (299)
      - inverted
-     - ``slice[0].u_slice.table_entry[3].entry_value[4]$_DFF_P_``
+     - ``slice[0].u_slice.table_entry[3].entry_value[3]$_DFF_P_``
      - ``u_sequencer.interval_count[9]$_DFF_P_``
    * - 2
-     - 4,980 (298)
+     - 4,996 (299)
      - as shifted in
-     - ``slice[1].u_slice.table_entry[14].entry_value[1]$_DFF_P_``
+     - ``slice[0].u_slice.table_entry[4].entry_value[14]$_DFF_P_``
      - ``u_axi_slave.write_data[27]$_DFF_P_``
    * - 3
-     - 4,995 (299)
+     - 5,011 (300)
      - inverted
-     - ``slice[1].u_slice.table_entry[16].entry_value[0]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[10].entry_value[16]$_DFF_P_``
      - ``irq_q$_DFF_P_``
    * - 4
      - 4,996 (299)
      - as shifted in
-     - ``slice[1].u_slice.table_entry[17].entry_value[21]$_DFF_P_``
+     - ``slice[0].u_slice.table_entry[1].entry_value[21]$_DFF_P_``
      - ``u_checkpoint.slot[16].value[1]$_DFF_P_``
    * - 5
      - 4,995 (299)
      - inverted
-     - ``slice[1].u_slice.table_entry[18].entry_value[10]$_DFF_P_``
+     - ``slice[0].u_slice.table_entry[5].entry_value[20]$_DFF_P_``
      - ``u_checkpoint.slot[18].value[8]$_DFF_P_``
    * - 6
-     - 4,980 (298)
+     - 4,996 (299)
      - as shifted in
-     - ``slice[1].u_slice.table_entry[16].entry_value[14]$_DFF_P_``
+     - ``slice[1].u_slice.table_entry[10].entry_value[4]$_DFF_P_``
      - ``u_axi_slave.r_pending$_DFFE_PP_``
    * - 7
      - 4,995 (299)
@@ -1019,13 +1101,12 @@ flop of both levels has the same predecessor as in release 1.2.
      - ``setup_q[28]$_DFF_P_``
      - ``u_checkpoint.slot[17].value[2]$_DFF_P_``
 
-The chains hold 39,932 flops, 2,390 in each tile and 1,692 in the control
-region. The ten copies of the convert bit that the ECO added to each tile
-are plain flops (DFFHQNx1) outside the chains, so the unit has 40,092
-flops in all. A full load of the longest chain takes 4,996 shift cycles,
-24.98 us at 5,000 ps. In shift the scan ports leave 2,000 ps outside the
-unit, and the unit's setup slack in shift was +2,647 ps at SS in its
-sign-off run.
+The chains hold every one of the unit's 39,980 flops, 2,393 in each tile and
+1,692 in the control region. In release 1.3 the ten copies of the convert
+bit in each tile were plain flops (DFFHQNx1) outside the chains. A full load
+of the longest chain takes 5,011 shift cycles, 25.06 us at 5,000 ps. In
+shift the scan ports leave 2,000 ps outside the unit, and the unit's setup
+slack in shift was +2,641 ps at SS in its sign-off run.
 
 The models
 ----------
@@ -1068,9 +1149,9 @@ Accuracy
 ``tests/cases/views/one_unit.sdc`` twice, once on the hand-off views and once flat with
 the tiles' netlists and the parasitics of both levels, and compares the slack
 at each of the 127 timed ports. The table gives flat slack less view slack in
-``make eco-targets``, over the ports of each class. A
-positive figure means that the views are pessimistic. Every port is within
-0.9 ps, against a limit of 10 ps.
+``make respin-targets``, over the ports of each class. A positive figure
+means that the views are pessimistic. Every port is within 1.0 ps, against a
+limit of 10 ps.
 
 .. list-table:: Unit views against flat timing (ps)
    :header-rows: 1
@@ -1114,26 +1195,27 @@ positive figure means that the views are pessimistic. Every port is within
      - 0.1
      - 0.2
      - 0.2
+     - -1.0
      - -0.8
-     - -0.6
-     - -0.2
+     - -0.4
    * - ``scan_in``, ``scan_out``
-     - -0.4 to 0.2
-     - -0.2 to 0.4
+     - -0.1 to 0.2
      - -0.1 to 0.4
-     - 0.2 to 0.6
-     - 0.0 to 0.3
-     - 0.1 to 0.2
+     - 0.0 to 0.4
+     - 0.2 to 0.5
+     - 0.0 to 0.2
+     - 0.0 to 0.2
 
 The views are optimistic for hold at the AXI4-Lite inputs by 0.1 ps at most,
-and at ``irq`` by 0.8 ps at SS.
+and at ``irq`` by 1.0 ps at SS.
 Each input pin's buffer stands at its port, so the wire that the pin's
 lumped capacitance stands for is short. The tile's views, on which the
 unit's views were timed, were compared with flat timing at all 8,099 timed
 tile ports (``make boundary-slack``). The broadcasts (``overflow``,
-``digit``, ``control``), which cross all sixteen tiles, lie within 0.7 ps
-pessimistic and 8.6 ps optimistic for setup and within 3.7 ps either way for
-hold, and the other buses are within 2.3 ps. The
+``digit``, ``control``), which cross all sixteen tiles, lie within 0.6 ps
+pessimistic and 4.3 ps optimistic for setup and within 3.3 ps either way for
+hold, and the other buses are within 2.2 ps (release 1.3: 8.6 ps optimistic
+for setup on the broadcasts). The
 views' feed-through arcs are set to the hop between abutted tiles in flat
 timing (Accuracy, above).
 
@@ -1157,14 +1239,34 @@ What the models leave out
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~
 
-An integration trial (``runs/integration-1.rst``, repeated on the views of
-release 1.3 by the release run's ``make trial``) placed 24 copies in one row,
-abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty views
-alone, with registers of its own under each copy, and routed it to fill.
-Every unit port met setup and hold at SS and FF in the functional mode, and
-the router's timing and OpenSTA's agreed within 0.06 ps at every port. The
-kit's DRC deck found nothing at the seam of two copies that one copy alone
-lacks. These were not measured:
+An integration trial (``runs/integration-1.rst``, repeated by the release
+run's ``make trial`` on the views of each release) placed 24 copies in one
+row, abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty
+views alone, with registers of its own under each copy, and routed it to
+fill. Every port was timed at SS and FF in the functional mode.
+
+.. list-table:: Integration trial, worst unit port (ps)
+   :header-rows: 1
+
+   * - release and run
+     - setup at SS
+     - hold at FF
+     - router against OpenSTA
+   * - 1.2 (``runs/release-4.rst``)
+     - +583.5
+     - +12.1
+     - within 0.06
+   * - 1.3 (``runs/release-5.rst``)
+     - +569.3
+     - +2.7
+     - within 0.06
+   * - 1.4 (``runs/release-6.rst``)
+     - @TRIALSETUP@
+     - @TRIALHOLD@
+     - within @TRIALAGREE@
+
+In the trial of release 1.3 the kit's DRC deck found nothing at the seam of
+two copies that one copy alone lacks. These were not measured:
 
 - No supply grid reached the M9 pins, so the IR drop assumes ideal supplies
   on the pins, not your feed points.
@@ -1172,7 +1274,7 @@ lacks. These were not measured:
   the 126.576 um pitch or any other orientation. LVS was not run at the chip
   level.
 - The kit's deck marks the unit's own layout. Which of its markers are real,
-  and which of them the layouts of release 1.3 still carry, is under DRC with
+  and which of them the layouts of release 1.4 still carry, is under DRC with
   the kit's deck.
 - Timing covered SS and FF in the functional mode, not TT, the shift and
   capture modes or crosstalk.
