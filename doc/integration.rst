@@ -480,7 +480,7 @@ The unit's layout breaks the manual in these places:
   because the three copies of the convert bit in each tile are scan flops
   (SDFHx1) like the other registers, and ``LIG.S.4-5`` rose by three with
   them. The router's ``M4.S.5`` and ``M5.S.5`` fell to 1,558 and 374, and
-  ``V5.M6.AUX.2`` rose to 6,844. The release 1.4 unit shows @KITUNIT@.
+  ``V5.M6.AUX.2`` rose to 6,844. The release 1.4 unit shows 360,073 markers in 14 rules, 289,312 in its tiles and 70,761 in the top (``runs/kit-deck-4.rst``).
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut
@@ -1261,11 +1261,11 @@ fill. Every port was timed at SS and FF in the functional mode.
      - +2.7
      - within 0.06
    * - 1.4 (``runs/release-6.rst``)
-     - @TRIALSETUP@
-     - @TRIALHOLD@
-     - within @TRIALAGREE@
+     - +569.1
+     - +7.3
+     - within 0.07
 
-In the trial of release 1.3 the kit's DRC deck found nothing at the seam of
+In the trials of releases 1.3 and 1.4 the kit's DRC deck found nothing at the seam of
 two copies that one copy alone lacks. These were not measured:
 
 - No supply grid reached the M9 pins, so the IR drop assumes ideal supplies
