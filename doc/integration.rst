@@ -17,11 +17,12 @@ pins, outlines and LEF abstracts of both levels are equal to release 1.2's.
 ``make handoff`` writes the views, the abstract and the constraints into
 ``build/handoff/`` from ``build/msu_tile_respin/`` and ``build/msu_respin/``.
 The other figures come from the sign-off runs of release 1.4's levels
-(``build/signoff/msu_tile_respin/``, ``build/signoff/msu_respin/``, layouts
-of commit ``06ae358``) and from ``make respin-targets``, which runs the
-targets named on this page on those levels into ``build/targets_respin/``.
-The integration trial of release 1.4 is part of its release run
-(``runs/release-6.rst``). Where a figure was not measured again on release
+(``build/signoff/msu_tile_respin/``, ``build/signoff/msu_respin/``) and from
+``make respin-targets``, which runs the targets named on this page on those
+levels into ``build/targets_respin/``, in the release run of commit
+``73df553`` (``runs/release-6.rst``), whose layouts are those of commit
+``06ae358`` figure for figure. The integration trial of release 1.4 is part
+of the same run. Where a figure was not measured again on release
 1.4, the text names the run it comes from: the release 1.3 run
 (``runs/release-5.rst``), the release 1.2 run (``runs/release-4.rst``) or the
 release 1.1 run (``runs/release-2.rst``).
@@ -636,24 +637,22 @@ M6 pins and the unit over the whole length of each M9 pin.
    * - tile, sign-off
      - 0.242%
      - 0.313%
-   * - unit from its M9 pins to the tile pins, each tile at 3.382 mW, sign-off
-     - 0.682%
-     - 0.580%
+   * - unit from its M9 pins to the tile pins, each tile at 3.071 mW, sign-off
+     - 0.665%
+     - 0.570%
    * - tile and unit together
-     - 0.924%
-     - 0.893%
+     - 0.907%
+     - 0.883%
    * - left to your chip
-     - 2.076% (14.5 mV)
-     - 2.107% (14.7 mV)
+     - 2.093% (14.7 mV)
+     - 2.117% (14.8 mV)
 
-The unit's worst point on both rails is the clock trunk buffer
-``clk_half_7`` at (48.168, 224.1) um. The unit's analysis counts each tile's
-current from the power in the tile's views. The unit's sign-off run above
-read tile views that still carried the power of release 1.2's views
-(``flow/view_power.tsv``, 3.382 mW a tile), 10% above the new tile's own
-3.071 mW, so the unit's share in the table is slightly pessimistic. Because
-the unit is analysed with each M9 pin held at the supply along its whole
-length, any drop along the pins between your Pad straps falls in your share.
+The figures come from the sign-off runs of the release run of ``73df553``
+(``runs/release-6.rst``). The unit's worst point on both rails is at the
+clock trunk buffer ``clk_half_7`` at (48.168, 224.1) um. The unit's analysis
+counts each tile's current from the power in the tile's views. Because the
+unit is analysed with each M9 pin held at the supply along its whole length,
+any drop along the pins between your Pad straps falls in your share.
 
 Power per unit
 ~~~~~~~~~~~~~~
