@@ -279,3 +279,39 @@ record of its own beside this table.
      - 0
      - 0
      - 60,424 die, 123.984 x 487.350
+   * - :doc:`respin-1`
+     - msu_tile from the release 1.4 patch, outline and pins of release 1.2
+     - routed with every clock tree trial; entry gates to SLVT and root buffer at release 1.2's place kept; first sign-off FAIL on slew at a branch gate enable, second PASS after a slew repair with margin
+     - +1.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`respin-1`
+     - msu re-timed on the new tile views
+     - unit ECO stage, 8 cells added and 11 resized; sign-off PASS with --record after the views took their power table
+     - +2.4
+     - 0
+     - +2.05
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
+   * - :doc:`release-6`
+     - msu_tile_respin
+     - clean build, release 1.2 rebuilt and signed off, tile implemented again, full sign-off, PASS
+     - +1.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,015 die, 121.392 x 24.840
+   * - :doc:`release-6`
+     - msu_respin
+     - clean build, unit ECO on the new tile's views, full sign-off, PASS
+     - +2.4
+     - 0
+     - +2.05
+     - 0
+     - 0
+     - 60,424 die, 123.984 x 487.350
