@@ -47,14 +47,14 @@ scan-flush-fails: scan-cells $(SCAN_TILE_NETLIST)
 	@echo "scan-flush-fails: the flush failed on the broken chain, as it must"
 
 # Activity of a shift through every chain of the finished netlists, for the unit's shift power.
-# The first 5,000 cycles fill every chain with the random pattern, and the activity covers the
-# 5,000 after them, more than the longest chain.
+# The first 5,500 cycles fill every chain with the random pattern, and the activity covers the
+# 5,500 after them, 10% more than the longest chain of release 1.4 (5,011 flops).
 SHIFT_ACTIVITY = build/integration/shift_power/shift.saif
-SHIFT_FILL_CYCLES = 5000
-SHIFT_WINDOW_CYCLES = 5000
+SHIFT_FILL_CYCLES = 5500
+SHIFT_WINDOW_CYCLES = 5500
 SHIFT_PERIOD_PS = 5000
 
-$(SHIFT_ACTIVITY): $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) tests/scan/scan_flush_tb.sv | scan-cells
+$(SHIFT_ACTIVITY): $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) tests/scan/scan_flush_tb.sv tools/simulation.mk | scan-cells
 	@mkdir -p $(@D)
 	$(SCAN_SIM) -DSHIFT_CYCLES=$$(( $(SHIFT_FILL_CYCLES) + $(SHIFT_WINDOW_CYCLES) )) \
 	  --activity $@.part --activity-scope scan_flush_tb.dut --activity-from $$(( $(SHIFT_FILL_CYCLES) * $(SHIFT_PERIOD_PS) )) \
