@@ -237,8 +237,12 @@ view-power-table:
 # every chain of the same netlists
 SHIFT_POWER_DIR ?= build/integration/shift_power
 SHIFT_POWER_CORNERS = SS TT FF
+# The window must hold the longest chain's shift at least once, as the flush of the same run measured it.
+SHIFT_LONGEST_CHAIN = awk '/^scan_flush: pass chain/ { if ($$5 > most) most = $$5 } END { print most + 0 }' \
+  $(dir $(SHIFT_ACTIVITY))shift_sim.log
 SHIFT_SESSION = TILE_NETLIST=$(SCAN_TILE_NETLIST) UNIT_NETLIST=$(SCAN_UNIT_NETLIST) \
-  TILE_SPEF=$(TARGET_TILE)/final.spef UNIT_SPEF=$(TARGET_UNIT)/final.spef SCOPE=scan_flush_tb/dut LEAST_CYCLES=4996
+  TILE_SPEF=$(TARGET_TILE)/final.spef UNIT_SPEF=$(TARGET_UNIT)/final.spef SCOPE=scan_flush_tb/dut \
+  LEAST_CYCLES=$$($(SHIFT_LONGEST_CHAIN))
 
 $(SHIFT_POWER_DIR)/%/summary.tsv: $(SHIFT_ACTIVITY) $(SCAN_TILE_NETLIST) $(SCAN_UNIT_NETLIST) $(TARGET_TILE)/final.spef \
   $(TARGET_UNIT)/final.spef scripts/shift_power.tcl constraints/msu_shift.sdc constraints/msu.sdc
@@ -251,13 +255,17 @@ shift-power: $(foreach corner,$(SHIFT_POWER_CORNERS),$(SHIFT_POWER_DIR)/$(corner
 	python3 scripts/check_shift_power.py $(foreach corner,$(SHIFT_POWER_CORNERS),--session $(SHIFT_POWER_DIR)/$(corner)) \
 	  --out $(SHIFT_POWER_DIR)/summary.tsv
 
-# The session must stop on an activity file that holds the unit's ports and no scan flop, and the
-# summary must fail on a corner whose session lost its dynamic figure
+# The session must stop on an activity file that holds the unit's ports and no scan flop and on a
+# chain longer than the window, and the summary must fail on a corner whose session lost its dynamic
+# figure
 shift-power-fails: $(foreach corner,$(SHIFT_POWER_CORNERS),$(SHIFT_POWER_DIR)/$(corner)/summary.tsv)
 	rm -rf $(SHIFT_POWER_DIR)/broken && mkdir -p $(SHIFT_POWER_DIR)/broken/TT
 	! CORNER=TT OUT=$(SHIFT_POWER_DIR)/broken/ports_only ACTIVITY=tests/cases/shift_power/ports_only.saif $(SHIFT_SESSION) \
-	  $(TARGET_STA) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/broken/ports_only.log 2>&1
+	  LEAST_CYCLES=1 $(TARGET_STA) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/broken/ports_only.log 2>&1
 	grep "^shift_power: FAIL .* scan flop pins" $(SHIFT_POWER_DIR)/broken/ports_only.log
+	! CORNER=TT OUT=$(SHIFT_POWER_DIR)/broken/long_chain ACTIVITY=$(SHIFT_ACTIVITY) $(SHIFT_SESSION) \
+	  LEAST_CYCLES=$$(( $(SHIFT_WINDOW_CYCLES) + 1 )) $(TARGET_STA) scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/broken/long_chain.log 2>&1
+	grep "^shift_power: FAIL the window of .* is shorter than" $(SHIFT_POWER_DIR)/broken/long_chain.log
 	grep -v "^internal_mw" $(SHIFT_POWER_DIR)/TT/summary.tsv > $(SHIFT_POWER_DIR)/broken/TT/summary.tsv
 	cp $(SHIFT_POWER_DIR)/TT/power.json $(SHIFT_POWER_DIR)/broken/TT/
 	! python3 scripts/check_shift_power.py --session $(SHIFT_POWER_DIR)/SS --session $(SHIFT_POWER_DIR)/broken/TT \

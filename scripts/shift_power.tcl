@@ -169,6 +169,9 @@ if {[catch {
   if {[dict get $figures pins] == 0} {
     error "the activity file annotated no pin"
   }
+  if {![string is integer -strict $least_cycles] || $least_cycles < 1} {
+    error "no longest chain to hold the window against ($least_cycles)"
+  }
   if {$window < $least_cycles * $period} {
     error "the window of [format %.0f $window] ps is shorter than $least_cycles shift cycles"
   }
