@@ -255,3 +255,7 @@ include eco_levels.mk
 include respin.mk
 include tools/respin.mk
 include respin_checks.mk
+
+# Release 1.5: release 1.4's tile and unit netlist in a smaller outline
+include compact.mk
+include tools/compact.mk

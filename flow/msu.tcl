@@ -14,6 +14,8 @@ set tile_master msu_tile
 set tiles 16
 set channel 4.32
 set north_channel 4.32
+set north_fence_start 0
+set tap_halo_rows 1
 set control_height 20.25
 set side_margin 1.296
 set row_margin 1

@@ -124,6 +124,77 @@ proc join_fences {} {
     }
   }
   puts "fences: $joined new cells joined the fence they stand in"
+  if {[info exists ::join_by_net] && $::join_by_net} {
+    join_fences_by_net
+  }
+}
+
+# Put each repair buffer of no group into the group of the cells that its chain of buffers serves,
+# where those all lie in one group, and move it to the fence's nearest row. Tile pins and ports
+# count for no group. The resizer places a new buffer on the nearest free row outside every fence,
+# which for nets from the control region into tile 15 is the channel over the tile.
+proc join_fences_by_net {} {
+  set block [ord::get_db_block]
+  set row [dbu 0.27]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED UNPLACED}
+        || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set groups [served_groups $inst]
+    if {[llength $groups] != 1} {
+      continue
+    }
+    set group [lindex $groups 0]
+    $group addInst $inst
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - $row)}]
+    $inst setLocation $x $y
+    incr joined
+  }
+  puts "fences: $joined repair buffers joined the fence whose cells they serve"
+}
+
+# Groups of the cells that a buffer serves through other buffers of no group, or none where it
+# also serves a cell of no group
+proc served_groups {start} {
+  set seen [dict create $start 1]
+  set queue [list $start]
+  set groups {}
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[dict exists $seen $cell]} {
+          continue
+        }
+        dict set seen $cell 1
+        set master [$cell getMaster]
+        set group [$cell getGroup]
+        if {[$master isBlock]} {
+          continue
+        } elseif {$group ne "NULL"} {
+          if {$group ni $groups} {
+            lappend groups $group
+          }
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && ![$cell isDoNotTouch]} {
+          lappend queue $cell
+        } else {
+          return {}
+        }
+      }
+    }
+  }
+  return $groups
 }
 
 # Give each output port buffer at least the drive of the level's floor cell, where it names one

@@ -136,6 +136,25 @@ while {$top_mean < $tile_mean - $chain_step / 2} {
   set top_mean [mean_clock_arrival core_clk]
   incr chain
 }
+
+# Size the chain's last buffer to bring the top nearest the tiles' registers, where the level
+# names the sizes to try, since one buffer of the chain moves the top by up to 20 ps
+if {[info exists chain_trim_masters] && $chain > 0} {
+  set last [lindex $delays end]
+  set best {}
+  foreach master $chain_trim_masters {
+    replace_cell [$last getName] $master
+    estimate_parasitics -global_routing
+    set gap [expr {[mean_clock_arrival core_clk] - $tile_mean}]
+    puts [format "chain end %s: top registers %+.1f ps from the tiles'" $master $gap]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $master $gap]
+    }
+  }
+  replace_cell [$last getName] [lindex $best 0]
+  estimate_parasitics -global_routing
+  set top_mean [mean_clock_arrival core_clk]
+}
 puts [format "top registers at %.1f ps behind a chain of %d buffers" $top_mean $chain]
 foreach delay $delays {
   $delay setDoNotTouch 1

@@ -44,14 +44,47 @@ foreach inst [lreverse $tile_list] {
 # above and below each tile too, since the stacked vias of a rail on the tile edge would cross
 # its obstructions.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $side_margin -halo_width_y $row_height
+  -halo_width_x $side_margin -halo_width_y [expr {$tap_halo_rows * $row_height}]
+
+# Where the tap step keeps the rows beside the tiles, take them out with their taps here. The tap
+# step drops every row of a gap under four rows, so channels of four rows need it.
+if {$tap_halo_rows == 0} {
+  set edges {}
+  foreach inst $tile_list {
+    set box [$inst getBBox]
+    lappend edges [$box yMin] [$box yMax]
+  }
+  set dropped {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] in $edges || [$box yMin] in $edges} {
+      lappend dropped [list [$box yMin] [$box yMax]]
+      odb::dbRow_destroy $row
+    }
+  }
+  set taps 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    foreach span $dropped {
+      if {$y >= [lindex $span 0] && $y < [lindex $span 1]} {
+        odb::dbInst_destroy $inst
+        incr taps
+        break
+      }
+    }
+  }
+  puts "rows beside the tiles: [llength $dropped] taken out with $taps taps"
+}
 
 # Give each tied input of tile 0 a tie cell of its own, in the north channel beside its pin. With
 # one cell for each bus, placement split the nets into a cell a pin and legalized the new cells,
 # which joined no fence, in the channel under tile 0, 25 um from their pins; repair then found
 # those nets too long (RSZ-9918) and moved other kept buffers, the clock trunk among them, by
 # up to 420 um towards them (RSZ-9984).
-set north_y [expr {$die_height - $margin - $north_channel / 2}]
+set north_y [expr {$die_height - $margin - ($north_channel - $north_fence_start) / 2}]
 set tile_zero [lindex $tile_list 0]
 set tied {}
 foreach inst [$block getInsts] {
@@ -112,6 +145,7 @@ foreach inst [$block getInsts] {
   }
 }
 fence control [list 0 $margin $die_width [expr {$margin + $control_height}]] $control_cells
-fence north [list 0 [expr {$die_height - $margin - $north_channel}] $die_width [expr {$die_height - $margin}]] $tie_cells
+fence north [list 0 [expr {$die_height - $margin - $north_channel + $north_fence_start}] $die_width [expr {$die_height - $margin}]] \
+  $tie_cells
 
 save_stage 1_floorplan

@@ -186,6 +186,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--tiles", type=int, default=16)
     parser.add_argument("--most-channel", type=float, default=10.0)
+    parser.add_argument("--most-area", type=float, help="largest die area in um2")
+    parser.add_argument("--width", type=float, help="die width in um")
     parser.add_argument("--settings", help="the level's flow settings")
     parser.add_argument("--top-layer", help="highest signal routing layer")
     args = parser.parse_args()
@@ -200,6 +202,10 @@ def main():
     print("check_floorplan: %s die %.3f x %.3f um" % (args.level, width, height))
 
     # check outline
+    if args.most_area:
+        checker.expect(width * height <= args.most_area, "die area %.1f um2 (at most %.1f)" % (width * height, args.most_area))
+    if args.width:
+        checker.expect(abs(width - args.width) < 0.0005, "die width %.3f um (%.3f)" % (width, args.width))
     if args.aspect:
         aspect = width / height
         checker.expect(args.aspect[0] <= aspect <= args.aspect[1], "aspect %.2f within %.1f to %.1f" % (aspect, *args.aspect))
