@@ -1,8 +1,9 @@
 # Hand-off to the chip team
 
-# Release 1.4 is handed off from its own levels. Releases 1.2 and 1.3 can be handed off again, each
-# into a folder of its own, with make handoff HANDOFF_RELEASE=1.2 or 1.3.
-HANDOFF_RELEASE ?= 1.4
+# Release 1.5, release 1.4's tile under the smaller unit, is handed off by default. Releases 1.2, 1.3
+# and 1.4 can be handed off again, each into a folder of its own, with make handoff HANDOFF_RELEASE=1.2,
+# 1.3 or 1.4.
+HANDOFF_RELEASE ?= 1.5
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF = build/handoff_1.2
 HANDOFF_FROM_msu_tile = build/msu_tile
@@ -11,10 +12,14 @@ else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF = build/handoff_1.3
 HANDOFF_FROM_msu_tile = build/msu_tile_eco
 HANDOFF_FROM_msu = build/msu_eco
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF = build/handoff_1.4
+HANDOFF_FROM_msu_tile = build/msu_tile_respin
+HANDOFF_FROM_msu = build/msu_respin
 else
 HANDOFF = build/handoff
 HANDOFF_FROM_msu_tile = build/msu_tile_respin
-HANDOFF_FROM_msu = build/msu_respin
+HANDOFF_FROM_msu = build/msu_compact
 endif
 
 HANDOFF_WORK = $(HANDOFF)/work

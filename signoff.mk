@@ -15,13 +15,15 @@ UNIT_CONSTRAINTS = constraints/msu_func.sdc constraints/msu.sdc
 .PHONY: shift-power shift-power-fails timing-agreement timing-agreement-fails power-breakdown power-breakdown-fails
 
 # Rebuild release 1.2's levels, sign them off, then run every check of the project's own. Then build
-# release 1.4's levels and do the same on them, unless they fail to build. Release 1.3's ECO'd
-# levels have a target of their own, make release-1.3.
+# release 1.4's levels and release 1.5's unit and do the same on them, unless they fail to build.
+# Release 1.3's ECO'd levels have a target of their own, make release-1.3.
 # A level's OPEN verdict passes here, FAIL and ERROR do not.
 SIGNOFF_STEPS = signoff-tile signoff-unit targets reset-x reset-x-fails scan-flush scan-flush-fails \
   floorplan-check floorplan-check-fails
 RESPIN_SIGNOFF_STEPS = respin-signoff-tile respin-signoff-unit respin-targets respin-scan-flush respin-scan-flush-fails \
   respin-floorplan-check respin-floorplan-check-fails respin-tree-arrivals respin-clock-arrival respin-clock-arrival-fails
+COMPACT_SIGNOFF_STEPS = compact-signoff compact-targets compact-scan-flush compact-scan-flush-fails compact-floorplan-check \
+  compact-floorplan-check-fails compact-neighbour-skew compact-neighbour-skew-fails compact-census
 signoff_steps = for step in $(1); do echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done
 
 signoff:
@@ -33,6 +35,12 @@ signoff:
 	  $(call signoff_steps,$(RESPIN_SIGNOFF_STEPS)); \
 	else \
 	  failed="$$failed respin-routed"; \
+	fi; \
+	echo "signoff: compact-routed"; \
+	if $(MAKE) --no-print-directory compact-routed; then \
+	  $(call signoff_steps,$(COMPACT_SIGNOFF_STEPS)); \
+	else \
+	  failed="$$failed compact-routed"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -12,12 +12,27 @@ TARGET_UNIT ?= build/msu
 FLOORPLAN_FAILS ?= build/floorplan_fails
 TARGET_PLACED_TILE ?= build/msu_tile/7_place.def
 
-.PHONY: test function early routed-checks floorplan-check floorplan-check-fails
+.PHONY: test function early routed-checks floorplan-check floorplan-check-fails compact-chain release-1.4
 
-# Everything that CI runs, in the order that fails soonest
-test: function reset-x reset-x-fails routed early routed-checks floorplan-check floorplan-check-fails scan-flush scan-flush-fails \
-  handoff equivalence equivalence-tile-respin
+# Everything that CI runs, in the order that fails soonest: release 1.5's chain of release 1.2's tile,
+# release 1.4's tile from it and the derivative's unit on release 1.4's tile, with their checks and the
+# derivative's hand-off
+test: function reset-x reset-x-fails compact-chain early routed-checks compact-floorplan-check \
+  compact-floorplan-check-fails compact-scan-flush compact-scan-flush-fails handoff equivalence-tile-respin \
+  equivalence-unit-compact
 	@echo "test: all checks passed"
+
+compact-chain: respin-tile-routed compact-routed
+
+# Release 1.2's unit and release 1.4's re-timed unit, with the same checks, release 1.2's proofs and
+# release 1.4's hand-off into build/handoff_1.4
+release-1.4:
+	$(MAKE) --no-print-directory routed respin-unit-routed
+	$(MAKE) --no-print-directory early routed-checks floorplan-check floorplan-check-fails scan-flush scan-flush-fails \
+	  equivalence CHECK_LEVELS="msu_tile:build/msu_tile msu:build/msu"
+	$(MAKE) --no-print-directory routed-checks CHECK_LEVELS="msu_respin:build/msu_respin"
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.4
+	@echo "release-1.4: all checks passed"
 
 # Bench, coverage and mutants of both levels under the sign-off command
 function:
@@ -25,18 +40,21 @@ function:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$$level.function || exit 1; \
 	done
 
-# Constraints and taps of the placed layouts
-early: build/msu_tile/7_place.def build/msu/7_place.def
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/7_place.def -j $(SIGNOFF_JOBS) || exit 1; \
+# Constraints and taps of the placed layouts, each configuration with its build folder
+CHECK_LEVELS ?= msu_tile_respin:build/msu_tile_respin msu_compact:build/msu_compact
+early: $(foreach level,$(CHECK_LEVELS),$(lastword $(subst :, ,$(level)))/7_place.def)
+	for level in $(CHECK_LEVELS); do \
+	  signoff run signoff/$${level%%:*}.toml --early $${level#*:}/7_place.def -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
 # Constraints, macros, supplies, routing and slack of the routed layouts; a miss
 # fails unless the pending list names it
 ROUTED_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
-routed-checks: build/msu_tile/msu_tile.gds build/msu/msu.gds
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$$level.routed || exit 1; \
+check_gds = $(lastword $(subst :, ,$(1)))/$(if $(findstring msu_tile,$(1)),msu_tile,msu).gds
+routed-checks: $(foreach level,$(CHECK_LEVELS),$(call check_gds,$(level)))
+	for level in $(CHECK_LEVELS); do \
+	  signoff run signoff/$${level%%:*}.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$${level%%:*}.routed \
+	    || exit 1; \
 	done
 
 # Floorplan and scan targets: utilization as placed, the rest on the finished layouts
@@ -50,7 +68,7 @@ floorplan-check: $(TARGET_PLACED_TILE) $(TARGET_TILE)/12_finish.def $(TARGET_UNI
 	  --settings flow/msu_tile.tcl --top-layer M6
 	python3 scripts/check_floorplan.py --level msu --def $(TARGET_UNIT)/12_finish.def \
 	  --lef $(TILE_LEFS) $(TARGET_TILE)/msu_tile.lef --most-height-over-width 6 --tiles 16 --most-channel 10 \
-	  --settings flow/msu.tcl --top-layer M7
+	  --settings flow/msu.tcl --top-layer M7 $(UNIT_FLOORPLAN_LIMITS)
 
 # The floorplan check must fail on a layout that misses its targets, and on a finished tile in which
 # a scan path through a pair of inverters carries the complement
