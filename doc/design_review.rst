@@ -8,7 +8,8 @@ that covers it. Rows R1 to R9 come from the first review of the plan, rows
 S1 and S2 from a second one, and rows E1 to E5 from the review of the power
 ECO of release 1.3. The second table keeps the review of the release 1.4
 plan, the tile implemented again with the power change, whose rows R1 to R4
-are its own. A row whose cover is still to run says so.
+are its own, and the third the review of the release 1.5 plan, the unit in a
+smaller outline (rows D1 to D4). A row whose cover is still to run says so.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,36 @@ Release 1.4
      - minor
      - The table registers' mean and all registers' mean are targets of their own, each within 5 ps of release 1.2's at every corner.
      - make respin-clock-arrival and make respin-tree-arrivals, and the tile's hold buffers against releases 1.2 and 1.3 in make respin-tile-census.
+
+Release 1.5
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - CI took 2,276 s with release 1.2's and release 1.4's levels, against an aim of 30 minutes, and a third unit through routing would add to it.
+     - serious
+     - make test builds the derivative's chain alone: release 1.2's tile, release 1.4's tile from it, the derivative's unit with its checks and hand-off, and the proofs of release 1.4's tile and the derivative's unit. Release 1.2's unit and release 1.4's re-timed unit with release 1.4's hand-off move to make release-1.4.
+     - CI's time in the release record.
+   * - D2
+     - No single height reaches the area target: four-row channels alone give 9.97%.
+     - minor
+     - The channels, the north channel and the control region are each derived from what they hold, and the plan gives the sums.
+     - The outline in make compact-floorplan-check (area and width bound, failing case make compact-floorplan-check-fails) and die_area_um2 in the sign-off figures.
+   * - D3
+     - The tie fence's start, given as a row, can be counted two ways, and one of them leaves the ties in the row that the kit's deck marked.
+     - minor
+     - The fence starts 0.54 um above tile 0's top edge, a setting of the derivative (north_fence_start), so the lowest real row holds fill and taps.
+     - The kit's deck on the derivative by rule against release 1.4's unit.
+   * - D4
+     - Hold between tiles rests on the neighbours' clock pins, not on the channel's wire, and a hold buffer on operand, acc, overlap or spill spends the crossing's setup.
+     - serious
+     - The rebuilt trunk keeps every pair of neighbouring tiles' clock pins within 8 ps, and only scan nets take hold buffers in the channels. Buffers of nets between the control region and tile 15 join the control region.
+     - make compact-neighbour-skew at SS, TT and FF with its failing case make compact-neighbour-skew-fails, and the channels' hold buffers by net in make compact-census.
