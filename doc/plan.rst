@@ -442,6 +442,76 @@ are on the south edge, and ``scan_in`` is on the north edge above the scan
 inputs of tile 0. Signals route up to M7, and M8 and M9 carry power, with M9
 as the unit's power pins.
 
+Compact unit (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a derivative of the unit with release 1.4's tile and unit
+netlist in a smaller outline. The width, the south pins and the pin order of
+both edges are release 1.4's, and ``scan_in`` keeps its x on the new north
+edge. Three heights are derived from what they hold, in whole rows of
+0.27 um, from the census of release 1.4's routed unit (``runs/census-1.rst``).
+One row across the unit holds 33.5 um2.
+
+.. list-table:: Heights of the compact unit
+   :header-rows: 1
+
+   * - region
+     - release 1.4
+     - release 1.5
+     - what it holds
+   * - channel between tiles
+     - 4.32 um (16 rows)
+     - 1.08 um (4 rows)
+     - a trunk node, a strip of scan-enable buffers, scan hold buffers
+   * - north channel
+     - 4.32 um (16 rows)
+     - 1.08 um (4 rows)
+     - 139 tie cells, the ``scan_in`` port and hold buffers
+   * - control region
+     - 20.25 um (75 rows)
+     - 17.01 um (63 rows)
+     - every other cell of the top
+   * - outline
+     - 487.350 um
+     - 432.270 um
+     - 60,423.7 um2 against 53,594.6 um2 (11.3% less)
+
+A channel's own cells take at most 5.4 um2 (a trunk node, 44 scan-enable
+buffers and 8 repair buffers over tile 15), 16% of one row. The other 95
+cells there in release 1.4 are hold buffers of nets from the control region
+into tile 15, which the resizer had placed beyond the control region's
+fence; in release 1.5 a repair buffer whose chain serves the cells of one
+fence joins that fence. One free row would hold the rest, but the tap step
+drops every band of fewer than four rows, so the channel is four rows: the
+row beside each tile edge, which is left out because the rails' stacked vias
+would cross the tile's obstructions, and two free rows (at most 8% full).
+
+The north channel holds the row left out above tile 0, a row of fill and taps
+(the kit's deck marked ties there), and the tie fence, which starts 0.54 um
+above tile 0's top edge. The fence holds one tie cell for each of the 139
+tied inputs of tile 0, the eight ``scan_in`` port buffers and the scan
+inputs' hold buffers, about 11 um2, in two rows (16% full). The four-row band
+again sets the height.
+
+The control region holds 1,066 um2 of cells at route (42.5% of release
+1.4's region). Its height was chosen at global route of the whole unit,
+with release 1.4's tile views. At 56 rows hold repair ran out of buffers
+both after the tree and at global route (1,351 and 1,563 inserted), and hold
+was -30.4 ps at FF after global route, with 1,116 gcell edges over the
+adjusted capacity. At 63 rows the unit met setup by +4.5 ps at SS and hold by
++7.5 ps at FF after global route, with 1,367 and 567 hold buffers (release
+1.2's unit: 1,216 and 629), and 317 gcell edges were over the adjusted
+capacity, all with free tracks. The routed region is 51% full.
+With the same flow before the fence rule above, 49 rows and 70 rows met at
+global route with 740 and 202 edges over the adjusted capacity.
+
+The unit's trunk is built by the same script for the tile pitch of 25.92 um,
+and the last buffer of the chain that delays the top's own tree is sized to
+bring the top's registers nearest the tiles' mean arrival. Neighbouring
+tiles' clock pins must stay within 8 ps of each other at every corner, since
+hold between tiles rests on them, and only scan nets may take hold buffers
+in the channels.
+
 Clocking
 --------
 

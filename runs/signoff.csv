@@ -14,6 +14,21 @@ msu,squaring_cycles_over_bound,0
 msu,synth_cells,5441
 msu,timed_endpoints,22621
 msu,wire_length_um,66479.9
+msu_compact,bench_bits_per_pass,22
+msu_compact,bench_cycles_per_squaring,100
+msu_compact,cell_area_um2,1102.67
+msu_compact,core_area_um2,53527.6
+msu_compact,die_area_um2,53594.6
+msu_compact,excepted_endpoints,0
+msu_compact,exceptions,2
+msu_compact,hold_slack_ns,0.002089
+msu_compact,period_ns,0.9
+msu_compact,power_mw,50.5694
+msu_compact,setup_slack_ns,0.003216
+msu_compact,squaring_cycles_over_bound,0
+msu_compact,synth_cells,5420
+msu_compact,timed_endpoints,22621
+msu_compact,wire_length_um,59185.6
 msu_eco,bench_bits_per_pass,22
 msu_eco,bench_cycles_per_squaring,100
 msu_eco,cell_area_um2,1103.08
