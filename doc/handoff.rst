@@ -10,17 +10,21 @@ unit. Both blocks are routed in ASAP7.
 Files
 -----
 
-``make handoff`` writes each level of release 1.4 into a folder of its own,
+``make handoff`` writes each level of release 1.5 into a folder of its own,
 ``build/handoff/msu/`` for the unit and ``build/handoff/msu_tile/`` for the
-tile, from the layouts in ``build/msu_respin/`` and
-``build/msu_tile_respin/``. The table names the unit's files. The tile's
-files have the same names with ``msu_tile`` in place of ``msu``.
+tile, from the layouts in ``build/msu_compact/`` and
+``build/msu_tile_respin/``. Release 1.5's tile is release 1.4's, file for
+file, and its unit is release 1.4's netlist in a smaller outline. The table
+names the unit's files. The tile's files have the same names with
+``msu_tile`` in place of ``msu``.
 
 Earlier releases are handed off into folders of their own with the same
-layout. ``make handoff HANDOFF_RELEASE=1.3`` writes release 1.3 into
-``build/handoff_1.3/`` (``make release-1.3`` builds that release and then
-does the same), and ``make handoff HANDOFF_RELEASE=1.2`` writes release 1.2
-into ``build/handoff_1.2/``.
+layout. ``make handoff HANDOFF_RELEASE=1.4`` writes release 1.4 into
+``build/handoff_1.4/`` (``make release-1.4`` builds that release's unit and
+then does the same), ``make handoff HANDOFF_RELEASE=1.3`` writes release 1.3
+into ``build/handoff_1.3/`` (``make release-1.3`` builds that release first),
+and ``make handoff HANDOFF_RELEASE=1.2`` writes release 1.2 into
+``build/handoff_1.2/``.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +62,9 @@ on the rising edge and none on the falling edge, so a power analysis with
 names the workload, the sign-off runs, the corner's voltage and temperature
 and the clock. The unit's figures are those of sixteen tiles and the top. The
 integration guide (Power per unit) gives them, and they are written from
-``flow/view_power_respin.tsv`` (release 1.3's from
-``flow/view_power_eco.tsv`` and release 1.2's from ``flow/view_power.tsv``).
+``flow/view_power_compact.tsv`` (release 1.4's from
+``flow/view_power_respin.tsv``, release 1.3's from ``flow/view_power_eco.tsv``
+and release 1.2's from ``flow/view_power.tsv``).
 
 Two more folders hold files that you don't need. ``build/handoff/work/``
 holds the logs and the reference pins that the constraints were written
@@ -73,11 +78,12 @@ You rebuild the hand-off from a clean checkout in two steps:
 
 .. code-block:: sh
 
-   make respin-routed
+   make compact-chain
    make handoff
 
-``make respin-routed`` takes both levels of release 1.4 to GDS, with release
-1.2's levels that they start from. ``make handoff`` builds the views
+``make compact-chain`` takes release 1.4's tile and release 1.5's unit to
+GDS, with release 1.2's tile that release 1.4's tile starts from. ``make
+handoff`` builds the views
 and the extracted parasitics, rebuilds whatever is older than its inputs,
 writes the files above and runs the checks below. It fails if any of them
 fails, and it leaves a constraints file in place only after a fresh timing
