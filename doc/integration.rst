@@ -1,7 +1,7 @@
 Matsumoto-MSU integration
 =========================
 
-The unit ``msu`` is a hard block in ASAP7, 123.984 um wide and 487.350 um
+The unit ``msu`` is a hard block in ASAP7, 123.984 um wide and 432.270 um
 tall. It holds sixteen ``msu_tile`` copies in one column over a control
 region, and it has one clock pin, an AXI4-Lite slave, an interrupt and eight
 scan chains. This page tells you how to place 24 copies on your chip from the
@@ -9,28 +9,32 @@ abstract ``msu.lef`` and the timing views ``msu_SS.lib``, ``msu_TT.lib`` and
 ``msu_FF.lib`` alone. The hand-off page lists the files and how they are
 rebuilt.
 
-This page describes release 1.4. Its tile is placed and routed again from
-the patched RTL (``eco/respin.patch``) behind the outline, pins and pin order
-of release 1.2 (commit ``2c3190c``), and its unit is release 1.2's routed
-unit, timed again on the new tile's views (``runs/respin-1.rst``). The ports,
-pins, outlines and LEF abstracts of both levels are equal to release 1.2's.
-``make handoff`` writes the views, the abstract and the constraints into
-``build/handoff/`` from ``build/msu_tile_respin/`` and ``build/msu_respin/``.
-The other figures come from the sign-off runs of release 1.4's levels
-(``build/signoff/msu_tile_respin/``, ``build/signoff/msu_respin/``) and from
-``make respin-targets``, which runs the targets named on this page on those
-levels into ``build/targets_respin/``, in the release run of commit
-``73df553`` (``runs/release-6.rst``), whose layouts are those of commit
-``06ae358`` figure for figure. The integration trial of release 1.4 is part
-of the same run. Where a figure was not measured again on release
-1.4, the text names the run it comes from: the release 1.3 run
-(``runs/release-5.rst``), the release 1.2 run (``runs/release-4.rst``) or the
-release 1.1 run (``runs/release-2.rst``).
+This page describes release 1.5, a derivative of release 1.4. Its tile is
+release 1.4's, file for file (``build/msu_tile_respin/``), and its unit is
+release 1.4's unit netlist placed and routed again in a shorter outline
+(``build/msu_compact/``, settings in ``flow/msu_compact.tcl``). The width,
+the south pins and the pin order of both edges are release 1.4's, and the
+``scan_in`` pins keep their x on the new north edge. ``make handoff`` writes
+the views, the abstract and the constraints into ``build/handoff/`` from
+``build/msu_tile_respin/`` and ``build/msu_compact/``. The other figures come
+from the sign-off runs of the tile (``build/signoff/msu_tile_respin/``) and of
+release 1.5's unit (``build/signoff/msu_compact/``, configuration
+``signoff/msu_compact.toml``) and from ``make compact-targets``, which runs
+the targets named on this page on those levels into
+``build/targets_compact/``, in the release run of commit ``016cf43``
+(``runs/release-7.rst``). The integration trial of release 1.5 is part of the
+same run. Where a figure was not measured again on release 1.5, the text
+names the run it comes from: the release 1.4 run of commit ``73df553``
+(``runs/release-6.rst``), the release 1.3 run (``runs/release-5.rst``), the
+release 1.2 run (``runs/release-4.rst``) or the release 1.1 run
+(``runs/release-2.rst``).
 
-If you still place an earlier release, ``make handoff HANDOFF_RELEASE=1.3``
-(or ``make release-1.3``, which builds that release first) writes release
-1.3 into ``build/handoff_1.3/``, and ``make handoff HANDOFF_RELEASE=1.2``
-writes release 1.2 into ``build/handoff_1.2/``.
+If you still place an earlier release, ``make handoff HANDOFF_RELEASE=1.4``
+writes release 1.4 into ``build/handoff_1.4/``, and ``make release-1.4``
+builds that release's unit first and then hands it off. ``make handoff
+HANDOFF_RELEASE=1.3`` (or ``make release-1.3``, which builds that release
+first) writes release 1.3 into ``build/handoff_1.3/``, and ``make handoff
+HANDOFF_RELEASE=1.2`` writes release 1.2 into ``build/handoff_1.2/``.
 
 Placing the unit
 ----------------
@@ -38,8 +42,8 @@ Placing the unit
 Outline and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is 123.984 x 487.350 um, exactly 2,296 sites of 0.054 um by
-1,805 rows of 0.27 um. Place every copy in R0 (N). The abstract has no
+The outline is 123.984 x 432.270 um, exactly 2,296 sites of 0.054 um by
+1,601 rows of 0.27 um. Place every copy in R0 (N). The abstract has no
 SYMMETRY statement, so it declares no other orientation, and a placer that
 honours LEF symmetry keeps the drawn one. The geometry rules out the others
 as well:
@@ -82,8 +86,9 @@ free there. Leave these halos around each copy:
 The unit's M1 and M2 rails end on the east and west edges where its rows run
 the full width (the control region and the channels between tiles), with
 VSS at 0.27 + 0.54k um and VDD at 0.54k um above the unit's origin. Its M8
-straps end on the same edges. If your rows or M8 straps meet those edges,
-they must carry the same supply at the same height.
+straps end on the same edges, 29 for each supply, with VSS centred at
+2.27 + 15k um and VDD at 4.87 + 15k um (k = 0 to 28). If your rows or M8
+straps meet those edges, they must carry the same supply at the same height.
 
 Pins
 ~~~~
@@ -303,13 +308,64 @@ neighbours.
 
 The kit's DRC deck finds nothing at the seam of two R0 copies at 123.984 um
 that one copy alone lacks, over their full height and 10 um to either side
-(``runs/integration-1.rst``), and the trial of release 1.3 found the same on
-the GDS of that release. A pitch 9 nm wider gives 904 markers in the bottom
-20 um alone (``FIN.S.1``, ``WELL.S.2``, ``LIG.S.4-5`` and M8 spacing), so
-keep the pitch exact. In the trial, 30 rows (8.1 um) below the row of
-units and four rows above it gave room to route every unit pin with no
-overflow. Keep such a band at least four rows tall, because the tap step of
-the trial's router dropped bands of three rows or fewer beside a block.
+(``runs/integration-1.rst``), and the trials of releases 1.3 to 1.5 found the
+same on the GDS of each release. On release 1.5's GDS a pitch 9 nm wider
+gives 757 markers in the bottom 18 um alone (``FIN.S.1``, ``WELL.S.2``,
+``LIG.S.4-5`` and M8 spacing), so keep the pitch exact. In the trial, 30 rows
+(8.1 um) below the row of units and four rows above it gave room to route
+every unit pin with no overflow. Keep such a band at least four rows tall,
+because the tap step of the trial's router dropped bands of three rows or
+fewer beside a block.
+
+Changes against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If you have placed release 1.4, only the height and what depends on it
+change. The tile is the same, the unit's netlist is the same but for the scan
+stitching of the control region (Test), and the width, every south pin and
+the pin order of both edges are unchanged. The channels between tiles and
+above tile 0 shrink from 4.32 um to 1.08 um and the control region from
+20.25 um to 17.01 um, so the tile pitch along the column is 25.92 um instead
+of 29.16 um. The plan (Floorplan, Compact unit) derives these heights.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - figure
+     - 1.4
+     - 1.5
+   * - outline
+     - 123.984 x 487.350 um, 1,805 rows
+     - 123.984 x 432.270 um, 1,601 rows
+   * - area
+     - 60,423.7 um2
+     - 53,594.6 um2, 11.3% less
+   * - test chip of the trial, 24 units
+     - 2,978.208 x 497.610 um, 1,481,986 um2
+     - 2,978.208 x 442.530 um, 1,317,946 um2, 11.1% less
+   * - ``scan_in`` pins, y
+     - 487.134 to 487.350 um
+     - 432.054 to 432.270 um
+   * - VDD and VSS pins on M9, y
+     - 0.261 to 487.089 um
+     - 0.261 to 432.009 um
+   * - M8 straps for each supply
+     - 33
+     - 29
+   * - ``clk`` pin capacitance at SS
+     - 5.39 fF
+     - 6.36 fF
+
+The M7, M8 and M9 straps keep release 1.4's widths and pitches, and the M9
+pins keep their x. Sign-off passes with the unit on the tile's views at
++3.2 ps setup at SS and +2.09 ps hold at FF (release 1.4: +2.4 and +2.05 ps,
+``runs/release-6.rst``), and flat timing gives +1.8 ps and +2.0 ps as before,
+the hold at a scan input of a table register in ``tile[0]``. Power is
+unchanged within 0.1% (Power per unit), and the clock insertion moves by a
+few picoseconds (Core clock). One port moves more: the views' delay from
+``clk`` to ``irq`` is about 110 ps longer at SS than in release 1.4, and the
+trial's worst setup slack, at ``irq``, fell from +569.1 ps to +522.0 ps. Time
+your path from ``irq`` again on the new views.
 
 DRC with the kit's deck
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,6 +378,8 @@ keep (the sign-off command's help, decks, section ASAP7), and every rule in
 the table below is one that they break too. Each rule was held against the
 ASAP7 PDK Design Rule Manual, PDK Release 1p7 (the manual below, cited by
 section), to tell the markers of the unit's layout from those of the kit.
+On release 1.5's unit the deck marks 346,844 places in 12 rules, 57,532 of
+them in the top (``runs/kit-deck-5.rst``).
 
 Release 1.2 keeps the grid scripts and router rules of release 1.1, and its
 layouts were not counted. The table counts the markers on the GDS of release
@@ -482,6 +540,17 @@ The unit's layout breaks the manual in these places:
   (SDFHx1) like the other registers, and ``LIG.S.4-5`` rose by three with
   them. The router's ``M4.S.5`` and ``M5.S.5`` fell to 1,558 and 374, and
   ``V5.M6.AUX.2`` rose to 6,844. The release 1.4 unit shows 360,073 markers in 14 rules, 289,312 in its tiles and 70,761 in the top (``runs/kit-deck-4.rst``).
+- Release 1.5 keeps release 1.4's tile, whose count came out the same rule
+  for rule, and places the unit in a smaller outline. The unit shows 346,844
+  markers in 12 rules, 289,312 in its tiles and 57,532 in the top
+  (``runs/kit-deck-5.rst``, on the GDS of the layouts of commit ``60fb0ec``,
+  byte for byte the hand-off GDS of the release run of ``016cf43``). The 77
+  ``GATE.S.1`` markers and the one ``GATE.ACTIVE.S.4`` on the tie cells in
+  the north channel's lowest real row are gone, since the tie fence now
+  starts 0.54 um above tile 0 and that row holds fill and taps alone. The
+  grid's ``V5.M6.AUX.2``, ``V6.M7.AUX.2`` and ``V7.M8.AUX.2`` fell to 5,443,
+  18,048 and 29,232 in the top with the shorter outline, and the router's M4
+  and M5 rules in the top rose by 102 to 646.
 - A cut on a wide strap must be a bar as wide as the strap: the tile's V4 on
   its 120 nm M5 straps, and the unit's V6 on its 160 nm M7 straps and V7 on its
   1.6 um M8 straps (sections 3.15 and 3.17). The kit's technology LEF has cut
@@ -578,7 +647,7 @@ Supply pins
 VDD and VSS are eight vertical M9 pins each, 1.6 um wide, at a pitch of
 15 um. The first VSS pin spans x = 3.2 to 4.8 um and the first VDD pin
 x = 5.8 to 7.4 um, 1.0 um apart, and the last VDD pin spans x = 110.8 to
-112.4 um. Every pin runs from y = 0.261 to 487.089 um. The unit's own grid
+112.4 um. Every pin runs from y = 0.261 to 432.009 um. The unit's own grid
 below them is set in its flow settings.
 
 .. list-table:: The unit's grid
@@ -638,19 +707,22 @@ M6 pins and the unit over the whole length of each M9 pin.
      - 0.242%
      - 0.313%
    * - unit from its M9 pins to the tile pins, each tile at 3.071 mW, sign-off
-     - 0.665%
-     - 0.570%
+     - 0.612%
+     - 0.555%
    * - tile and unit together
-     - 0.907%
-     - 0.883%
+     - 0.853%
+     - 0.868%
    * - left to your chip
-     - 2.093% (14.7 mV)
-     - 2.117% (14.8 mV)
+     - 2.147% (15.0 mV)
+     - 2.132% (14.9 mV)
 
-The figures come from the sign-off runs of the release run of ``73df553``
-(``runs/release-6.rst``). The unit's worst point on both rails is at the
-clock trunk buffer ``clk_half_7`` at (48.168, 224.1) um. The unit's analysis
-counts each tile's current from the power in the tile's views. Because the
+The figures come from the sign-off runs of the release run of ``016cf43``
+(``runs/release-7.rst``), the unit's from its report
+(``build/signoff/msu_compact/report.json``). Release 1.4's unit took 0.665%
+on VDD and 0.570% on VSS (``runs/release-6.rst``). The unit's worst point on
+both rails is at the clock trunk buffer ``clk_half_7``, at (49.788, 198.18) um
+on VDD and (49.788, 197.91) um on VSS. The unit's analysis counts each tile's
+current from the power in the tile's views. Because the
 unit is analysed with each M9 pin held at the supply along its whole length,
 any drop along the pins between your Pad straps falls in your share.
 
@@ -664,10 +736,10 @@ tile 15 in the same run, and each of the sixteen tiles counts with it.
 ``python3 scripts/unit_power.py`` repeats that analysis in OpenSTA at SS, TT
 and FF, with the final netlists, the extracted parasitics and the activity
 files of the sign-off runs. The unit's session reads the tile views with
-their power taken out, so that the top is counted alone. On release 1.4's
-levels it gave the sign-off figures of the tile and the top at TT exactly
-(``build/targets_respin/unit_power/summary.tsv``), and the table below is
-from that run.
+their power taken out, so that the top is counted alone. On release 1.5's
+levels it agreed with the sign-off figures of the tile and the top at TT to
+0.01 mW (``build/targets_compact/unit_power/summary.tsv``), and the table
+below is from that run. The tile's figures are release 1.4's.
 
 .. list-table:: Power at the workload's activity, 1.11 GHz (mW)
    :header-rows: 1
@@ -681,24 +753,24 @@ from that run.
      - unit, energy per cycle
    * - SS, 0.63 V, 100 C
      - 2.524 / 0.273
-     - 1.204 / 0.126
-     - 41.59
-     - 4.49
-     - 46.08
+     - 1.209 / 0.129
+     - 41.591
+     - 4.496
+     - 46.087
      - 37.43 pJ
    * - TT, 0.70 V, 25 C
      - 3.036 / 0.034
-     - 1.422 / 0.015
-     - 50.00
-     - 0.56
-     - 50.56
+     - 1.427 / 0.015
+     - 50.005
+     - 0.565
+     - 50.570
      - 45.00 pJ
    * - FF, 0.77 V, 0 C
      - 4.015 / 0.020
-     - 1.905 / 0.009
-     - 66.14
-     - 0.33
-     - 66.47
+     - 1.901 / 0.009
+     - 66.134
+     - 0.331
+     - 66.465
      - 59.52 pJ
 
 The unit is sixteen tiles and the top. Dynamic power is internal and
@@ -713,25 +785,30 @@ whole cycle and whose falling edge carries none. A comment above the cell
 names the workload, the sign-off runs, the corner and the 1.11 GHz clock. A
 power analysis of your chip on the views that clocks ``clk`` at 900 ps then
 reports each unit as a macro with the table's dynamic power as internal power
-and the table's leakage. In OpenSTA, one unit on its TT view gives 49.999 mW
+and the table's leakage. In OpenSTA, one unit on its TT view gives 50.005 mW
 and 0.565 mW, and ``make view-power`` checks all three corners in this way
 against a fresh run of the script. The tile's views carry the tile's figures
 in the same way, so a power analysis of the unit's netlist on the tile views
 gives sixteen tiles and the top. The power check of sign-off reads the tile
 views of the unit in this way, and counts each tile at 3.071 mW at TT, the
-figure of the tile's own sign-off run. The views of releases 1.3 and 1.4
+figure of the tile's own sign-off run. The views of releases 1.3 to 1.5
 take their power from the sign-off runs of their own levels, so the unit's
 views give the table above at each corner. In release 1.2 they held the
 figures of earlier tile layouts and lay 1.5% to 2.0% under the release's own
 power.
 
-The unit draws 50.56 mW at TT, 10.3% less than release 1.2 (56.39 mW) and
-4.6% less than release 1.3 (52.98 mW). It leaks 4.493 mW at SS, 1.3% more
-than release 1.2 (4.435 mW) and 8.3% less than release 1.3 (4.897 mW). The
-branch clock gates and the held conversion inputs of all three slices take
-the clock tree and the conversion down, while the accumulate trees draw a
-little more. The table gives these groups from
-``make respin-power-breakdown`` for release 1.4 and from
+The unit draws 50.57 mW at TT, 0.01% more than release 1.4 (50.56 mW), and
+leaks 4.496 mW at SS, 0.07% more than release 1.4 (4.493 mW). The tiles are
+release 1.4's, so only the top's share moves. Its clock tree and the
+broadcast draw 0.02 mW less each at TT on the shorter column, and its other
+logic 0.05 mW more. Release 1.4 drew 10.3% less than release 1.2 (56.39 mW)
+and 4.6% less than release 1.3 (52.98 mW), because the branch clock gates and
+the held conversion inputs of all three slices took the clock tree and the
+conversion down, while the accumulate trees drew a little more. The table
+gives these groups from ``make compact-power-breakdown`` for release 1.5
+(``build/targets_compact/power_breakdown/summary.tsv``, every group in
+``doc/release-1.5.rst``), from ``make respin-power-breakdown`` of the release
+1.4 run (``runs/release-6.rst``) for release 1.4 and from
 ``make power-breakdown`` and ``make eco-power-breakdown`` of release 1.3's
 run (``runs/release-5.rst``) for releases 1.2 and 1.3. The re-spin of the
 tile is recorded in ``runs/respin-1.rst`` and release 1.3's power ECO in
@@ -744,26 +821,32 @@ tile is recorded in ``runs/respin-1.rst`` and release 1.3's power ECO in
      - 1.2
      - 1.3
      - 1.4
+     - 1.5
    * - clock tree, the gates included
      - 11.50
      - 8.81
      - 8.00
+     - 7.98
    * - conversion and operand copy
      - 7.27
      - 5.91
+     - 4.49
      - 4.49
    * - accumulate trees and tile chain
      - 14.62
      - 14.76
      - 15.20
+     - 15.20
    * - flop clock pins
      - 5.64
      - 5.87
+     - 5.69
      - 5.69
    * - unit
      - 56.39
      - 52.98
      - 50.56
+     - 50.57
 
 The dynamic power scales with the clock you give ``clk``, because the energy
 is counted once per cycle. It assumes the workload in every cycle, so an idle
@@ -771,24 +854,27 @@ unit with a running clock draws less than the views say, and a unit whose
 clock you stop is left with its leakage. Your own wires to the unit's pins
 are not in the figures, and your analysis counts them from your drivers.
 
-The figures are in ``flow/view_power_respin.tsv``, which the views of
-release 1.4 are written from (``flow/view_power_eco.tsv`` holds release
-1.3's and ``flow/view_power.tsv`` release 1.2's). After new sign-off runs of
-both levels, ``make respin-view-power-table`` writes it again, with the
-commits of the layouts that the runs judged given as ``LAYOUT_COMMITS``
-(``06ae358`` for both levels of release 1.4), and ``make view-power`` fails
-on views that are more than 5% away from those runs.
+The figures are in ``flow/view_power_compact.tsv``, which the views of
+release 1.5 are written from (``flow/view_power_respin.tsv`` holds release
+1.4's, ``flow/view_power_eco.tsv`` release 1.3's and ``flow/view_power.tsv``
+release 1.2's). After new sign-off runs of both levels,
+``make compact-view-power-table`` writes it again, with the commits of the
+layouts that the runs judged given as ``LAYOUT_COMMITS`` (``06ae358`` for
+the tile and ``60fb0ec`` for the unit of release 1.5), and
+``make view-power`` fails on views that are more than 5% away from those
+runs.
 
 Power in scan shift
 ~~~~~~~~~~~~~~~~~~~
 
 In scan shift at 200 MHz, with random data in all eight chains and every
 clock gate open, the unit draws less than in the workload at every corner.
-``make shift-power`` simulates 10,000 shift cycles of the final netlists,
-takes the activity of the last 5,000, about the length of one chain (4,995
-to 5,011 flops), and times the flat unit with the tiles' netlists and the
-parasitics of both levels in the ``shift`` mode. The table is from
-``make respin-targets`` on release 1.4's netlists. The figures leave out
+``make shift-power`` simulates 11,000 shift cycles of the final netlists,
+takes the activity of the last 5,500, longer than the longest chain (5,011
+flops), and times the flat unit with the tiles' netlists and the parasitics
+of both levels in the ``shift`` mode. The table is from
+``make compact-targets`` on release 1.5's netlists
+(``build/targets_compact/shift_power/summary.tsv``). The figures leave out
 glitches, capture cycles and peak current, and the views do not carry them.
 
 .. list-table:: Power in scan shift at 200 MHz (mW)
@@ -800,24 +886,26 @@ glitches, capture cycles and peak current, and the views do not carry them.
      - unit, total
      - of the dynamic, sixteen tiles
    * - SS, 0.63 V, 100 C
-     - 39.63
+     - 39.65
      - 3.50
-     - 43.12
-     - 38.40
+     - 43.15
+     - 38.37
    * - TT, 0.70 V, 25 C
-     - 48.08
+     - 48.11
      - 0.44
-     - 48.52
-     - 46.60
+     - 48.55
+     - 46.56
    * - FF, 0.77 V, 0 C
-     - 63.27
+     - 63.31
      - 0.26
-     - 63.53
-     - 61.32
+     - 63.58
+     - 61.27
 
 The branch clock gates take ``scan_en`` as their test enable, so they are
-open in shift like every other clock gate. The unit draws 48.52 mW at TT in
-shift, against 47.80 mW in release 1.2 and 49.20 mW in release 1.3.
+open in shift like every other clock gate. The unit draws 48.55 mW at TT in
+shift, against 48.52 mW for release 1.4 over the same window. Up to release
+1.4 the window was the last 5,000 cycles, shorter than the longest chain,
+and over that window release 1.2 drew 47.80 mW and release 1.3 49.20 mW.
 
 Clocks and resets
 -----------------
@@ -825,7 +913,7 @@ Clocks and resets
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters on ``clk``, a clock pin of 5.39 fF at SS, and reaches
+``core_clk`` enters on ``clk``, a clock pin of 6.36 fF at SS, and reaches
 every register of the unit and its tiles through the unit's own tree. The
 views give the insertion delay from ``clk`` to the registers as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` groups of ``clk``. All 24
@@ -840,59 +928,67 @@ copies have the same tree, so you balance your tree to their ``clk`` pins.
      - flat, earliest early / latest late arrival
      - mean arrival at the unit's registers, core_clk / axi_clk
    * - SS
-     - 317.6 / 377.8
-     - 301.7 / 396.7
-     - 307.6 / 404.5
-     - 353.8 / 344.4
+     - 318.1 / 370.7
+     - 302.2 / 389.2
+     - 309.6 / 399.3
+     - 358.1 / 353.0
    * - TT
-     - 240.3 / 301.1
-     - 228.3 / 316.2
-     - 230.9 / 320.4
-     - 262.3 / 254.0
+     - 238.5 / 289.5
+     - 226.5 / 304.0
+     - 230.6 / 309.5
+     - 264.7 / 260.1
    * - FF
-     - 192.4 / 261.7
-     - 182.8 / 274.8
-     - 183.9 / 277.2
-     - 210.0 / 202.3
+     - 191.5 / 250.8
+     - 181.9 / 263.3
+     - 184.6 / 266.7
+     - 211.1 / 207.0
 
 The view figures are from the hand-off views. The flat figures are from
-``build/targets_respin/flat_*/clock.tsv`` of ``make respin-targets``, which
-timed the unit with the tiles' netlists and parasitics over all 39,980
+``build/targets_compact/flat_*/clock.tsv`` of ``make compact-targets``,
+which timed the unit with the tiles' netlists and parasitics over all 39,980
 registers. They include the BUFx4f_ASAP7_75t_L that the unit's constraints
-put on ``clk``, and with the 5% derates the views lie within 7.8 ps of them.
+put on ``clk``, and with the 5% derates the views lie within 10.1 ps of them.
 The mean arrivals are the figures ``clock_arrival_*_func_*_ns`` of the
-unit's sign-off run.
+unit's sign-off run. Flat at SS the latest arrival is 399 ps and the skew
+43 ps (release 1.4: 405 ps and 49 ps, ``runs/release-6.rst``).
 
-In release 1.4 each tile's clock pin drives one root buffer, placed where
-release 1.2 has it, and the three branch clock gates of the table sit behind
-it in the tile's own tree. The tile's clock pin has 4.84, 5.03 and 5.33 fF
-at SS, TT and FF in its views, 0.14 fF less than in release 1.2. On the
-routed tile the mean clock arrival of the table registers lies +1.3, +0.4 and
--0.3 ps from release 1.2's at SS, TT and FF, and that of all its registers
-+1.6, +0.7 and +0.1 ps (``make respin-clock-arrival``). The latest arrival at
-SS is 377.8 ps in the views and 404.5 ps flat (release 1.2: 377.6 and
-404.3 ps), and the earliest arrival and the mean arrival at the unit's own
-registers stay within 0.1 ps of release 1.2's. Release 1.3 had its branch
-gates on each tile's clock input, 6.6 fF more there, which put its latest
-arrival at SS 6.9 ps later than release 1.2's, in the views and flat.
+Release 1.5's unit builds its trunk with the script of the earlier releases
+for the tile pitch of 25.92 um, and the last buffer of the delay chain ahead of
+the top's own tree is sized to bring the top's registers nearest the tiles'
+mean arrival. Hold between tiles rests on the skew between neighbours.
+``make compact-neighbour-skew`` puts the clock pins of neighbouring tiles
+within 1.79 ps of each other at SS, 1.58 ps at TT and 1.39 ps at FF, and all
+sixteen within 2.15 ps at SS, against a bound of 8 ps
+(``build/targets_compact/neighbour_skew/``).
 
-The unit's port budgets count from the mean arrival, 354 ps at SS, 262 ps at
-TT and 210 ps at FF. Clock the fabric's registers that talk to a unit at the
+The tile is release 1.4's. Its clock pin drives one root buffer, placed
+where release 1.2 has it, and the three branch clock gates of the table sit
+behind it in the tile's own tree. The tile's clock pin has 4.84, 5.03 and
+5.33 fF at SS, TT and FF in its views, 0.14 fF less than in release 1.2. On
+the routed tile the mean clock arrival of the table registers lies +1.3,
++0.4 and -0.3 ps from release 1.2's at SS, TT and FF, and that of all its
+registers +1.6, +0.7 and +0.1 ps (``make respin-clock-arrival``,
+``runs/release-6.rst``). Release 1.3 had its branch gates on each tile's
+clock input, 6.6 fF more there, which put its latest arrival at SS 6.9 ps
+later than release 1.2's, in the views and flat.
+
+The unit's port budgets count from the mean arrival, 358 ps at SS, 265 ps at
+TT and 211 ps at FF. Clock the fabric's registers that talk to a unit at the
 views' earliest arrival instead, the ``min_clock_tree_path`` of ``clk``
-(317.6 ps at SS and 192.4 ps at FF at a 20 ps transition). The unit's
+(318.1 ps at SS and 191.5 ps at FF at a 20 ps transition). The unit's
 AXI4-Lite outputs change only about 35 ps after its mean register arrival at
 FF, and with 5% derates on both trees a fabric clocked at the mean misses
 hold there. In the first integration trial (``runs/integration-1.rst``, on
-the views of release 1.0), 82 registers that capture ``s_axi_rdata`` and ``s_axi_rresp`` missed hold by up
-to 18.5 ps at FF before repair when their clock arrived at the mean. At the
-earliest arrival no unit port missed hold.
+the views of release 1.0), 82 registers that capture ``s_axi_rdata`` and
+``s_axi_rresp`` missed hold by up to 18.5 ps at FF before repair when their
+clock arrived at the mean. At the earliest arrival no unit port missed hold.
 
 Hang each copy's ``clk`` and the registers that talk to it on one tap of your
 tree, and delay the registers from that tap, so that the derates fall only on
-the unit's tree and your delay. In the trial of release 1.3, a line of
+the unit's tree and your delay. In the trial of release 1.5, a line of
 buffers set at SS tracked the unit's tree at FF (310 ps at SS, 183 ps at FF).
-The views state a minimum period of 896.1 ps at SS on ``clk`` (894.8 ps in
-release 1.2, 895.3 ps in release 1.3).
+The views state a minimum period of 897.7 ps at SS on ``clk`` (896.1 ps in
+release 1.4, 894.8 ps in release 1.2 and 895.3 ps in release 1.3).
 
 AXI clock enable
 ~~~~~~~~~~~~~~~~
@@ -909,8 +1005,8 @@ depth up to the mean arrival. Sign-off times this path in every mode.
 
 The integration trial drove ``axi_clk_en`` from a register beside the divider
 that enables its own AXI clock gate, both clocked through the unit's tap. The
-pin kept +569.3 ps of setup at SS and +84.6 ps of hold at FF in the trial of
-release 1.3.
+pin kept +565.5 ps of setup at SS and +86.1 ps of hold at FF in the trial of
+release 1.5.
 
 Reset
 ~~~~~
@@ -992,10 +1088,11 @@ The file sets the clock ideal at the unit's ``clk`` pin and counts every
 port delay from there. On your chip the port delays come from your own
 registers, clocked by your tree at about the unit's earliest register arrival
 (Core clock). Read alone, the file shows what an unbalanced tree would do. In
-``make respin-targets`` it left the unit on its views at SS with setup slack
-of -104 ps at ``irq``, -18 ps at ``scan_out`` and -31 ps at the AXI outputs,
-and hold slack of -284 ps at the AXI inputs, as in releases 1.2 and 1.3.
-Each of these moves by the fabric's clock arrival once your tree is built.
+``make compact-targets`` it left the unit on its views at SS with setup slack
+of -216 ps at ``irq``, -38 ps at ``scan_out`` and -23 ps at the AXI outputs,
+and hold slack of -284 ps at the AXI inputs (release 1.4: -104, -18, -31 and
+-284 ps, ``runs/release-6.rst``). Each of these moves by the fabric's clock
+arrival once your tree is built.
 
 Set the clock propagated on your chip even where it is ideal at ``clk``.
 With an ideal clock, OpenSTA takes the views' clock tree path off each check
@@ -1040,16 +1137,18 @@ ends in flops of the control region before ``scan_out`` on the south edge.
 Every scan flop is an SDFH, whose only output is QN, and chains of odd length
 give out the complement of what was shifted in. The lengths and polarities
 are from the scan flush bench (``tests/scan/scan_flush_tb.sv``, PASS) that
-``make respin-targets`` runs on the final netlists of release 1.4 for the
+``make compact-targets`` runs on the final netlists of release 1.5 for the
 shift power. The tile's share and the end flops were traced in the same
 netlists.
 
-The tile of release 1.4 is stitched anew, so most first flops in tile 0
-differ from those of earlier releases. Its three copies of the convert bit
-are scan flops, and the new stitching puts one more flop of each tile into
-chains 2, 3 and 6. These chains are 16 flops longer than in releases 1.2 and
-1.3 and keep their polarity. The control region's part of each chain and its
-last flop are those of release 1.2.
+The tile is release 1.4's, which was stitched anew, so most first flops in
+tile 0 differ from those of releases 1.2 and 1.3. Its three copies of the
+convert bit are scan flops, and the new stitching puts one more flop of each
+tile into chains 2, 3 and 6. These chains are 16 flops longer than in
+releases 1.2 and 1.3 and keep their polarity. Release 1.5 stitches the
+control region's part of each chain again on its own placement. Each part
+keeps release 1.4's length, so every chain keeps its length and polarity,
+but the last flops of chains 1 to 7 differ from release 1.4's.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1068,44 +1167,44 @@ last flop are those of release 1.2.
      - 4,995 (299)
      - inverted
      - ``slice[0].u_slice.table_entry[3].entry_value[3]$_DFF_P_``
-     - ``u_sequencer.interval_count[9]$_DFF_P_``
+     - ``u_axi_slave.write_data[13]$_DFF_P_``
    * - 2
      - 4,996 (299)
      - as shifted in
      - ``slice[0].u_slice.table_entry[4].entry_value[14]$_DFF_P_``
-     - ``u_axi_slave.write_data[27]$_DFF_P_``
+     - ``u_axi_slave.write_data[25]$_DFF_P_``
    * - 3
      - 5,011 (300)
      - inverted
      - ``slice[1].u_slice.table_entry[10].entry_value[16]$_DFF_P_``
-     - ``irq_q$_DFF_P_``
+     - ``u_checkpoint.slot[41].value[8]$_DFF_P_``
    * - 4
      - 4,996 (299)
      - as shifted in
      - ``slice[0].u_slice.table_entry[1].entry_value[21]$_DFF_P_``
-     - ``u_checkpoint.slot[16].value[1]$_DFF_P_``
+     - ``u_axi_slave.reset_n$_DFF_P_``
    * - 5
      - 4,995 (299)
      - inverted
      - ``slice[0].u_slice.table_entry[5].entry_value[20]$_DFF_P_``
-     - ``u_checkpoint.slot[18].value[8]$_DFF_P_``
+     - ``u_axi_slave.r_pending$_DFFE_PP_``
    * - 6
      - 4,996 (299)
      - as shifted in
      - ``slice[1].u_slice.table_entry[10].entry_value[4]$_DFF_P_``
-     - ``u_axi_slave.r_pending$_DFFE_PP_``
+     - ``u_checkpoint.slot[40].value[22]$_DFF_P_``
    * - 7
      - 4,995 (299)
      - inverted
      - ``setup_q[28]$_DFF_P_``
-     - ``u_checkpoint.slot[17].value[2]$_DFF_P_``
+     - ``u_checkpoint.slot[41].value[11]$_DFF_P_``
 
 The chains hold every one of the unit's 39,980 flops, 2,393 in each tile and
 1,692 in the control region. In release 1.3 the ten copies of the convert
 bit in each tile were plain flops (DFFHQNx1) outside the chains. A full load
 of the longest chain takes 5,011 shift cycles, 25.06 us at 5,000 ps. In
 shift the scan ports leave 2,000 ps outside the unit, and the unit's setup
-slack in shift was +2,641 ps at SS in its sign-off run.
+slack in shift was +2,671 ps at SS in its sign-off run.
 
 The models
 ----------
@@ -1148,9 +1247,9 @@ Accuracy
 ``tests/cases/views/one_unit.sdc`` twice, once on the hand-off views and once flat with
 the tiles' netlists and the parasitics of both levels, and compares the slack
 at each of the 127 timed ports. The table gives flat slack less view slack in
-``make respin-targets``, over the ports of each class. A positive figure
-means that the views are pessimistic. Every port is within 1.0 ps, against a
-limit of 10 ps.
+``make compact-targets``, over the ports of each class. A positive figure
+means that the views are pessimistic. Every port is within 1.7 ps for setup
+and 2.8 ps for hold, against a limit of 10 ps.
 
 .. list-table:: Unit views against flat timing (ps)
    :header-rows: 1
@@ -1163,23 +1262,23 @@ limit of 10 ps.
      - hold TT
      - hold FF
    * - AXI4-Lite inputs
-     - 0.0 to 0.1
-     - 0.0 to 0.1
-     - 0.0 to 0.1
-     - -0.1 to 0.0
-     - -0.1 to 0.0
-     - -0.1 to 0.0
+     - 0.0 to 1.7
+     - 0.0 to 1.3
+     - 0.0 to 1.3
+     - -1.5 to 0.0
+     - -1.6 to 0.0
+     - -1.4 to 0.0
    * - AXI4-Lite outputs
      - 0.1 to 0.6
-     - 0.3 to 0.8
-     - 0.2 to 0.4
-     - 0.2 to 0.5
-     - 0.0 to 0.2
+     - 0.2 to 0.6
+     - 0.1 to 0.6
+     - 0.0 to 0.3
+     - 0.0 to 0.3
      - 0.0 to 0.2
    * - ``rst_n``
-     - 0.1
-     - 0.1
-     - 0.1
+     - 0.0
+     - 0.0
+     - 0.0
      - 0.0
      - 0.0
      - 0.0
@@ -1187,36 +1286,39 @@ limit of 10 ps.
      - 0.1
      - 0.1
      - 0.1
-     - 0.0
-     - 0.0
-     - 0.0
+     - -0.1
+     - -0.1
+     - -0.1
    * - ``irq``
-     - 0.1
-     - 0.2
-     - 0.2
+     - 0.5
+     - 0.5
+     - 0.6
+     - -2.8
+     - -2.0
      - -1.0
-     - -0.8
-     - -0.4
    * - ``scan_in``, ``scan_out``
-     - -0.1 to 0.2
      - -0.1 to 0.4
-     - 0.0 to 0.4
-     - 0.2 to 0.5
+     - -0.1 to 0.5
+     - 0.0 to 0.3
+     - 0.0 to 0.2
      - 0.0 to 0.2
      - 0.0 to 0.2
 
-The views are optimistic for hold at the AXI4-Lite inputs by 0.1 ps at most,
-and at ``irq`` by 1.0 ps at SS.
-Each input pin's buffer stands at its port, so the wire that the pin's
-lumped capacitance stands for is short. The tile's views, on which the
+The views are optimistic for hold at ``irq`` by 2.8 ps at SS and at the
+AXI4-Lite inputs by 1.6 ps at most, at ``s_axi_araddr[3]`` (release 1.4:
+1.0 ps and 0.1 ps, ``runs/release-6.rst``). The same input shows the largest
+setup difference, +1.7 ps at SS, on the pessimistic side. Each input pin's
+buffer stands at its port, so the wire that the pin's lumped capacitance
+stands for is short. The tile's views, on which the
 unit's views were timed, were compared with flat timing at all 8,099 timed
-tile ports (``make boundary-slack``). The broadcasts (``overflow``,
-``digit``, ``control``), which cross all sixteen tiles, lie within 0.6 ps
-pessimistic and 4.3 ps optimistic for setup and within 3.3 ps either way for
-hold, and the other buses are within 2.2 ps (release 1.3: 8.6 ps optimistic
-for setup on the broadcasts). The
-views' feed-through arcs are set to the hop between abutted tiles in flat
-timing (Accuracy, above).
+tile ports (``make boundary-slack`` in ``make compact-targets``). The
+broadcasts (``overflow``, ``digit``, ``control``), which cross all sixteen
+tiles, lie within 0.5 ps pessimistic and 4.9 ps optimistic for setup and
+within 3.8 ps pessimistic and 3.0 ps optimistic for hold, and the other
+buses are within 2.3 ps
+(release 1.4: 4.3 ps optimistic for setup on the broadcasts, release 1.3:
+8.6 ps). The views' feed-through arcs are set to the hop between abutted
+tiles in flat timing (Accuracy, above).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1242,7 +1344,9 @@ An integration trial (``runs/integration-1.rst``, repeated by the release
 run's ``make trial`` on the views of each release) placed 24 copies in one
 row, abutted in R0 at 123.984 um, from ``msu.lef`` and the three Liberty
 views alone, with registers of its own under each copy, and routed it to
-fill. Every port was timed at SS and FF in the functional mode.
+fill. Every port was timed at SS and FF in the functional mode, at 2,664
+unit pins in both the router and OpenSTA. The test chip of release 1.5
+routed with no violation, and its size is under Changes against release 1.4.
 
 .. list-table:: Integration trial, worst unit port (ps)
    :header-rows: 1
@@ -1263,18 +1367,22 @@ fill. Every port was timed at SS and FF in the functional mode.
      - +569.1
      - +7.3
      - within 0.07
+   * - 1.5 (``runs/release-7.rst``)
+     - +522.0
+     - +7.3
+     - within 0.06
 
-In the trials of releases 1.3 and 1.4 the kit's DRC deck found nothing at the seam of
-two copies that one copy alone lacks. These were not measured:
+In the trials of releases 1.3 to 1.5 the kit's DRC deck found nothing at the
+seam of two copies that one copy alone lacks. These were not measured:
 
 - No supply grid reached the M9 pins, so the IR drop assumes ideal supplies
   on the pins, not your feed points.
 - DRC covered the unit alone and one seam of two R0 copies, not a whole chip,
   the 126.576 um pitch or any other orientation. LVS was not run at the chip
   level.
-- The kit's deck marks the unit's own layout. Which of its markers are real,
-  and which of them the layouts of release 1.4 still carry, is under DRC with
-  the kit's deck.
+- The kit's deck marks the unit's own layout. Which of its markers are real
+  is under DRC with the kit's deck, whose count was not yet run on release
+  1.5's unit.
 - Timing covered SS and FF in the functional mode, not TT, the shift and
   capture modes or crosstalk.
 - Power in shift was measured with random scan data and no capture cycles,

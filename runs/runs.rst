@@ -315,3 +315,57 @@ record of its own beside this table.
      - 0
      - 0
      - 60,424 die, 123.984 x 487.350
+   * - :doc:`compact-1`
+     - msu_compact, 49-row control region, flow before the fence rule
+     - global route
+     - +2.9
+     - 0
+     - +7.0
+     - 0
+     - -
+     - 53,126 die, 123.984 x 428.490
+   * - :doc:`compact-1`
+     - msu_compact, 56-row control region
+     - global route, hold repair at its buffer limit
+     - -4.9
+     - -8.8
+     - -30.4
+     - 0
+     - -
+     - 53,360 die, 123.984 x 430.380
+   * - :doc:`compact-1`
+     - msu_compact, 63-row control region
+     - global route
+     - +4.5
+     - 0
+     - +7.5
+     - 0
+     - -
+     - 53,595 die, 123.984 x 432.270
+   * - :doc:`compact-1`
+     - msu_compact, 70-row control region, flow before the fence rule
+     - global route
+     - +0.7
+     - 0
+     - +7.9
+     - 0
+     - -
+     - 53,829 die, 123.984 x 434.160
+   * - :doc:`compact-1`
+     - msu_compact
+     - routed, full sign-off with --record, PASS
+     - +3.2
+     - 0
+     - +2.09
+     - 0
+     - 0
+     - 53,595 die, 123.984 x 432.270
+   * - :doc:`release-7`
+     - msu_compact
+     - clean build, releases 1.2 and 1.4 rebuilt byte for byte, release 1.5's unit on release 1.4's tile, full sign-off, PASS
+     - +3.2
+     - 0
+     - +2.09
+     - 0
+     - 0
+     - 53,595 die, 123.984 x 432.270
