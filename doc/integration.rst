@@ -903,7 +903,7 @@ glitches, capture cycles and peak current, and the views do not carry them.
 
 The branch clock gates take ``scan_en`` as their test enable, so they are
 open in shift like every other clock gate. The unit draws 48.55 mW at TT in
-shift, against 48.52 mW for release 1.4 over the same window. Up to release
+shift, against 48.51 mW for release 1.4 over the same window. Up to release
 1.4 the window was the last 5,000 cycles, shorter than the longest chain,
 and over that window release 1.2 drew 47.80 mW and release 1.3 49.20 mW.
 

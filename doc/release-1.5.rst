@@ -155,7 +155,7 @@ top's other logic 0.05 mW more, which was not traced cell by cell. The top
 holds 447 hold buffers against release 1.4's 533 (``runs/census-1.rst``). The unit draws 50.57 mW at TT, 0.01% above release
 1.4 (bound 1%, 51.07 mW), and leaks 4.496 mW at SS, 0.07% above (bound 1%,
 4.538 mW). In scan shift at 200 MHz it draws 48.55 mW at TT over the new
-window (release 1.4: 48.52 mW over the same window).
+window (release 1.4: 48.51 mW over the same window).
 
 Sign-off
 --------
