@@ -110,7 +110,9 @@ CI
 ``06e3486``, whose change after ``016cf43`` is the tools README, beside this
 run, and in 2,082 s on ``aef748c``, whose code is that of ``016cf43``, beside
 the development build's targets, trial and kit deck. Release 1.4's CI took
-2,276 s on an idle machine. No rehearsal ran on an idle machine this time.
+2,276 s on an idle machine. After the release run, ``.ci/run`` passed in
+1,547 s on ``787a6f8``, whose changes after ``016cf43`` are documents and the
+tools README, with the machine otherwise idle.
 
 Not run in this release run
 ---------------------------
