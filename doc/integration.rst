@@ -1012,20 +1012,23 @@ Reset
 ~~~~~
 
 ``rst_n`` is the only reset, synchronous and active low, and it clears both
-clock domains. Hold it low for at least four consecutive core edges, so that
-two axi_clk edges sample it low. While it is low:
+clock domains. Hold it low for at least 20 consecutive core edges. A setup
+write reaches its tile within 20 core cycles and is carried on through reset,
+so a shorter reset lets the first run after it start before a write
+acknowledged earlier has landed. While ``rst_n`` is low:
 
 - keep ``axi_clk_en`` toggling,
 - keep every AXI VALID low, as the AXI protocol requires.
 
-A handshake that completes at the first axi_clk edge that samples ``rst_n``
-low is accepted, but its effect and its response are lost. From the next
-axi_clk edge until the first axi_clk edge after ``rst_n`` is sampled high,
-every ready and valid output of the slave and ``irq`` are low. The edge after
-the one that samples ``rst_n`` high can complete a handshake. A reset in a
-run stops the run and drops any checkpoint. It does not clear the value, the
-fold table or the checkpoint register. The interface page (Reset)
-gives the full behaviour.
+Every ready and valid output of the slave is low from the first axi_clk edge
+that samples ``rst_n`` low until the first axi_clk edge that samples it high.
+A handshake that completes at the first of these edges is accepted, but its
+effect and its response are lost. ``irq`` is low from the core edge after the
+first one that samples ``rst_n`` low. The axi_clk edge after the one that
+samples ``rst_n`` high can complete a handshake. A reset in a run stops the
+run and drops any checkpoint. It does not clear the value, the fold table or
+the checkpoint register. The interface page (Reset) gives the full
+behaviour.
 
 Timing at the chip level
 ------------------------

@@ -104,19 +104,21 @@ Reset
 -----
 
 ``rst_n`` is the only reset and clears both clock domains. It is sampled on
-core clock edges and must be held low for at least four consecutive core
-edges, so that at least two axi_clk edges sample it low. The core logic is in
-reset from the core edge after the first one that samples ``rst_n`` low. The
-AXI slave is in reset from the axi_clk edge after the first axi_clk edge that
-samples it low. From then on, and until the first axi_clk edge after
-``rst_n`` is sampled high again, every ready and valid output of the slave is
-low and ``irq`` is low.
+core clock edges and must be held low for at least 20 consecutive core edges.
+A setup write reaches its tile within 20 core cycles, and the setup bus keeps
+carrying it through reset, so with this length every write acknowledged
+before reset has landed before a run can begin. The core logic is in reset
+from the core edge after the first one that samples ``rst_n`` low, and
+``irq`` is low from that edge.
 
-The fabric must keep every VALID low while ``rst_n`` is low, as the AXI
-protocol requires. A handshake that still completes at the first axi_clk edge
-that samples ``rst_n`` low is accepted, but its effect and its response are
-lost to the reset. The first axi_clk edge after the one that samples
-``rst_n`` high can complete a handshake.
+Every ready and valid output of the slave is low from the first axi_clk edge
+that samples ``rst_n`` low until the first axi_clk edge that samples it high,
+and changes just after each of these edges. A handshake that completes at the
+first of them is accepted, but its effect and its response are lost, as are
+those of a write that would take effect at that edge. A setup write that took
+effect earlier still reaches its tile. The fabric must keep every VALID low
+while ``rst_n`` is low, as the AXI protocol requires. The first axi_clk edge
+after the one that samples ``rst_n`` high can complete a handshake.
 
 Reset clears the control registers listed below, stops a run and drops any
 checkpoint. It does not clear the value, the fold table or the checkpoint
@@ -132,9 +134,10 @@ address and data handshakes, the edge at which BVALID rises. A read samples
 the register at the edge of its address handshake. An access to an
 address that is not listed, including one whose two low bits are not zero,
 gets SLVERR, and a read of it returns 0. A write whose WSTRB is not all ones
-gets SLVERR and has no effect. These responses do not set IRQ_STATUS.ERROR. Bits not listed read as 0 and are ignored on
-writes. A write to a read-only register has no effect and gets OKAY, and a
-read of a write-only register returns 0.
+gets SLVERR and has no effect. A write to a read-only register has no effect
+and gets OKAY, except a write to the CHECKPOINT words, which gets SLVERR.
+None of these responses sets IRQ_STATUS.ERROR. Bits not listed read as 0 and
+are ignored on writes, and a read of a write-only register returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -240,31 +243,43 @@ Running
 -------
 
 Write ``ITERATIONS`` and ``INTERVAL``, then set START in ``CONTROL``. BUSY
-rises at once, and the run begins once every earlier setup write has reached
-its tile.
+rises and ``COMPLETED`` is cleared at once, and the run begins once every
+earlier setup write has reached its tile.
 The unit performs T squarings of the value. In steady state one squaring
 takes 100 core cycles. After squaring n, for n from 1 to T-1 and divisible by
 C, the result is captured as a checkpoint while squaring n+1 runs. After the
-last squaring the result is captured in the same way, converted, and BUSY
-falls. IRQ_STATUS.DONE is set at that point. A run with T = 0 captures the
-loaded value unchanged. ``COMPLETED`` counts the squarings of the current
-run.
+last squaring the result is captured in the same way and converted. A run
+with T = 0 captures the loaded value unchanged. ``COMPLETED`` counts the
+squarings of the current run.
 
 Each captured value is converted to binary in place, which takes 48 core
-cycles. CHECKPOINT_VALID then rises, ``CHECKPOINT_INDEX`` takes n (T for the
-result) and IRQ_STATUS.CHECKPOINT is set. The value in ``CHECKPOINT0`` to
-``CHECKPOINT33`` is the squaring result X with bits 1057 and above removed.
-X is congruent to x^(2^n) mod M for the loaded value x. After at least one
-squaring X is below 2^1057, so X mod M is the exact result. Reduce it mod M
-in software. A run with T = 0 gives the loaded value with the same bits
-removed. Setting RELEASE
-in ``CONTROL`` clears CHECKPOINT_VALID and frees the register.
+cycles. CHECKPOINT_VALID then rises and ``CHECKPOINT_INDEX`` takes n (T for
+the result). ``CHECKPOINT_INDEX`` changes only when CHECKPOINT_VALID rises,
+and at reset. BUSY falls as the result's CHECKPOINT_VALID rises, and
+IRQ_STATUS.CHECKPOINT and IRQ_STATUS.DONE are set one axi_clk cycle after
+CHECKPOINT_VALID rises.
+
+The value in ``CHECKPOINT0`` to ``CHECKPOINT33`` is the squaring result X
+with bits 1057 and above removed. X is congruent to x^(2^n) mod M for the
+loaded value x. After at least one squaring X is below 2^1057, so X mod M is
+the exact result. Reduce it mod M in software. A run with T = 0 gives the
+loaded value with the same bits removed. Setting RELEASE in ``CONTROL``
+clears CHECKPOINT_VALID and frees the register.
+
+Without stalls, the capture of squaring n is valid 100 n + 148 core cycles
+after START takes effect (n = T for the result, and n = 0 for the loaded
+value of a run with T = 0). In a run with T = 0, for example, a read of
+``STATUS`` that samples it 148 core cycles after START took effect returns
+BUSY, and one that samples it 150 cycles after returns CHECKPOINT_VALID. With
+DONE enabled, ``irq`` rises 100 T + 151 core cycles after START took effect.
 
 When a checkpoint is due and the register still holds a valid checkpoint or
 is converting, the unit stalls before the next squaring and STALLED is high.
-It goes on within two core cycles after the register is free. The result of the
-last squaring waits in the same way. No value is lost or overwritten by a
-stall.
+STALLED rises as ``COMPLETED`` counts the squaring that the stall follows.
+The unit goes on within two core cycles after the register is free, so a
+RELEASE that takes effect at the edge where STALLED rises still costs a stall
+of two core cycles. The result of the last squaring waits in the same way. No
+value is lost or overwritten by a stall.
 
 Requests that meet
 ------------------
@@ -278,6 +293,8 @@ Requests that meet
      - SLVERR, no effect, IRQ_STATUS.ERROR set (a write with a partial WSTRB gets SLVERR only)
    * - START while BUSY
      - ignored, OKAY
+   * - START, RELEASE, or a write to ``SETUP_INDEX``, ``SETUP_DATA``, ``ITERATIONS`` or ``INTERVAL``, taking effect at the axi_clk edge where BUSY falls or CHECKPOINT_VALID rises
+     - START starts a run, RELEASE clears CHECKPOINT_VALID, and the write is refused as while BUSY. Both levels change on axi_clk edges, so these requests can meet them there. Two core cycles earlier, START is ignored, RELEASE has no effect and the write is refused.
    * - START and RELEASE in one write
      - both take effect
    * - RELEASE with no valid checkpoint
@@ -311,8 +328,8 @@ address and data are accepted after the edge where BVALID and BREADY meet.
 Read channel
 ------------
 
-ARREADY is high while no read is pending. RVALID rises in the axi_clk cycle
-after the address handshake, with RDATA and RRESP, and stays until RREADY.
+ARREADY is high while no read is pending. RVALID rises at the edge of the
+address handshake, with RDATA and RRESP, and stays until RREADY.
 
 Interrupt
 ---------

@@ -62,7 +62,9 @@ module msu_reset_x_tb;
   endtask
 
   initial begin
-    // hold reset for the minimum of four core edges, the AXI clock running
+    // hold reset for four core edges, two of them axi_clk edges
+    // This is shorter than the minimum of 20, which also lets setup writes in
+    // flight land, and is enough for every control output to leave X.
     rst_n = 1'b0;
     axi_clk_en = 1'b0;
     repeat (4) begin
