@@ -272,6 +272,11 @@ value of a run with T = 0). In a run with T = 0, for example, a read of
 ``STATUS`` that samples it 148 core cycles after START took effect returns
 BUSY, and one that samples it 150 cycles after returns CHECKPOINT_VALID. With
 DONE enabled, ``irq`` rises 100 T + 151 core cycles after START took effect.
+If a setup write that writes a coefficient or a table slice took effect
+fewer than 20 core cycles before START took effect, the run begins later:
+these times, and those of every later event of the run, count from 20 core
+cycles after that write took effect instead of from START. A setup write
+that writes nothing does not delay the run.
 
 When a checkpoint is due and the register still holds a valid checkpoint or
 is converting, the unit stalls before the next squaring and STALLED is high.
