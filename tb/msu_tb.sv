@@ -1596,7 +1596,7 @@ module msu_tb;
       note("reset after a finished run keeps the value and the table");
       saved_residue = value_residue;
       set_irq_enable(IRQ_DONE);
-      pulse_reset(4, axi_phase == 0, "while idle");
+      pulse_reset(20, axi_phase == 0, "while idle");
       check_reset_values("after reset while idle");
       run_checked(2, 1, "continued after reset");
 
@@ -1616,7 +1616,7 @@ module msu_tb;
       for (int i = 0; i < 8 && !(bvalid_waiting && rvalid_waiting); i++) wait_axi(1);
       if (!bvalid_waiting || !rvalid_waiting)
         fail($sformatf("bench: no response waiting before the reset (B %b, R %b)", bvalid_waiting, rvalid_waiting));
-      pulse_reset(4, axi_phase == 1, "during a run with responses waiting");
+      pulse_reset(20, axi_phase == 1, "during a run with responses waiting");
       bready_mode = 0;
       rready_mode = 0;
       check_reset_values("after reset during a run");
@@ -1629,7 +1629,7 @@ module msu_tb;
       id = post_write(REG_SETUP_DATA, 32'h003F_FFFF, 4'hF, 0, 40);
       wait_axi(3);
       if (aw_taken <= id) fail("bench: the address was not taken");
-      pulse_reset(4, axi_phase == 0, "during a write");
+      pulse_reset(20, axi_phase == 0, "during a write");
       expect_reg(REG_SETUP_INDEX, 0, "SETUP_INDEX after reset");
       run_checked(3, 2, "after reset during a write, table kept");
 
@@ -1645,7 +1645,7 @@ module msu_tb;
         // Queue a read and a write during the reset. They must complete at the
         // first axi_clk edge after the one that samples rst_n high.
         fork
-          pulse_reset(5, axi_phase == 1, "with a checkpoint held");
+          pulse_reset(21, axi_phase == 1, "with a checkpoint held");
           begin
             waiting_for = "reset";
             while (!(master_reset)) @(core_tick);
@@ -1672,7 +1672,7 @@ module msu_tb;
 
       note("back-to-back minimum resets in both phases");
       for (int i = 0; i < 4; i++) begin
-        pulse_reset(4 + (i / 2), i[0], "in a row");
+        pulse_reset(20 + (i / 2), i[0], "in a row");
         check_reset_values("after a minimum reset");
       end
       load_number(rand_bits(1024) % modulus);
@@ -1737,7 +1737,7 @@ module msu_tb;
 
       // power-up reset
       waiting_for = "power-up reset";
-      repeat (rand_range(4, 7)) @(core_tick);
+      repeat (rand_range(20, 23)) @(core_tick);
       #(rand_range(0, RESET_INPUT_PS - DRIVE_PS) * 0.001);
       rst_n = 1;
       while (!(!master_reset)) @(core_tick);

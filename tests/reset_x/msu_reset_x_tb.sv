@@ -62,16 +62,13 @@ module msu_reset_x_tb;
   endtask
 
   initial begin
-    // hold reset for four core edges, two of them axi_clk edges
-    // This is shorter than the minimum of 20, which also lets setup writes in
-    // flight land, and is enough for every control output to leave X.
+    // hold reset for 20 core edges, ten of them axi_clk edges
     rst_n = 1'b0;
     axi_clk_en = 1'b0;
-    repeat (4) begin
+    repeat (20) begin
       @(negedge clk);
       axi_clk_en = ~axi_clk_en;
     end
-    @(negedge clk);
     check_outputs("during reset");
 
     // release reset and watch the outputs while the unit idles
