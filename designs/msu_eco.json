@@ -46,6 +46,7 @@
       "+test=extreme +phase=0",
       "+test=long +seed=23 +phase=1",
       "+test=checkpoint +phase=0",
+      "+test=checkpoint +seed=9 +phase=1",
       "+test=axi +seed=5 +phase=1",
       "+test=reset +seed=7 +phase=0",
       "+test=reset +seed=8 +phase=1 +verilator+rand+reset+2 +verilator+seed+9",
