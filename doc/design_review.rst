@@ -74,7 +74,7 @@ smaller outline (rows D1 to D4). A row whose cover is still to run says so.
      - With a two-cycle reset the AXI registers see reset on one core edge only, 900 ps after the reset register falls, while axi_clk paths are timed at 1,800 ps.
      - serious
      - The divider follows ``axi_clk_en`` during reset too, so every AXI register path is a true axi_clk path of 1,800 ps. The minimum reset is 20 core edges, the cycles within which a setup write reaches its tile, so every write acknowledged before reset has landed before a run can begin. It gives ten axi_clk edges.
-     - The bench holds each reset for four to seven core edges, in both phases, and passes. No bench runs a reset of the minimum length (open).
+     - The bench holds the power-up reset for 20 to 23 core edges and each reset of its reset test for 20, or 21 for the reset with a checkpoint held and the second pair of back-to-back resets, in both phases, and passes on the frozen and the patched RTL. The four-state reset check holds its reset for 20 core edges with axi_clk running.
    * - E1
      - One clock gate cannot drive a slice's 26 entry gates: an ICGx1 at SS takes about 250 ps with a 530 ps slew into 26 clock pins across the band, which breaks the insertion and skew limits and hold into the table registers at FF.
      - serious
